@@ -1,0 +1,179 @@
+=========================
+Coypu-DEMOD Design Review
+=========================
+
+Before design work started, the plan was reviewed by engineers who had no part
+in it and who received only the requirements and the plan. They worked
+concrete cases through it by reading and arithmetic and reported only faults
+that they could show. Rows R1 to R10 come from that review, and rows R11 to
+R14 from a second reading of the plan. Every fix is in the *Coypu-DEMOD
+Specification* and the *Coypu-DEMOD Interface*. Testbench runs are named by the
+testbench's ``+test=`` argument, and a later change to the architecture gets
+the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With A-lines back to back a single-port table has no free cycle, so a
+       register access to it waited for ever. ``reg_ack`` never came, and the
+       port hung because clearing ``CTRL.ENABLE`` needs another transfer.
+       After a register-side reset the stale write completed later, and its
+       ``ack`` was taken for the next read.
+     - high
+     - Table writes are posted into a one-word buffer and acknowledged at
+       once, with ``STATUS.TABLE_BUSY``. A write into a full buffer is dropped
+       and sets ``ERROR.TABLE_DROP``. Table reads are served only with the
+       stream disabled and idle and otherwise return a busy code. The core
+       drops an access whose request falls before it is performed.
+     - Testbench run ``tables``, with posted writes under gapped and
+       back-to-back traffic, ``STATUS`` and ``CTRL`` accesses in between, a
+       dropped write, refused reads and a register-side reset with a word
+       pending. Every run checks each access against the acknowledge bound.
+   * - R2
+     - Each unit sampled the page selects and the fold offset at its own
+       A-line start, up to 290 cycles apart, so a ``CTRL`` write mixed old and
+       new tables in one or two A-lines. A page reload could also change a
+       page under an A-line that still read it.
+     - high
+     - The settings are captured once at the accepted start and travel with
+       the start flag as a tag. The ``*_IN_USE`` status bits show when the
+       last A-line that uses a page has left its unit.
+     - Testbench run ``settings``, with page and fold-offset writes in every
+       phase of an A-line and each output A-line compared with the model for
+       one set of settings.
+   * - R3
+     - A restarted counter cut the unwrap's reads short. With a gap of 20
+       cycles the next start restarted the reads, so twenty depth groups of
+       the earlier A-line were repeated and twenty were lost.
+     - medium
+     - The read sequence is started by its own delayed start and always runs
+       128 cycles. Delay-line pointers run freely.
+     - Testbench run ``gaps``, with gaps of 0, 1, 20, 64, 127, 128 and 129
+       cycles and every gap from 0 to 160.
+   * - R4
+     - Phase correction sat before the unwrap and read its table per folded
+       bin, so a table held for one fold offset only. An offset of 100 moves
+       every entry.
+     - medium
+     - Phase correction follows the unwrap and is indexed by depth. The phase
+       memories move to the east end.
+     - Testbench run ``fold``, with one phase table under fold offsets 0, 100
+       and 3.
+   * - R5
+     - ``out_valid`` copied the delayed ``in_valid``. A hole at input beat 37
+       removed output beat 37 (depths 148 to 151), which holds valid data, so
+       the east side counted 127 beats and misframed the next A-line.
+     - high
+     - An output frame raises ``out_valid`` for exactly 128 beats of every
+       accepted A-line. Holes are only flagged and counted.
+     - Testbench run ``holes``, with holes at beats 0, 5, 37 and 127,
+       misplaced starts and stray beats, every output A-line 128 beats long.
+   * - R6
+     - The calibration loop's error-product stage (pre-add, multiply and
+       carry-propagate add) came to about 6.4 to 6.7 ns at the slow corner
+       against a budget of 6.06 ns. The correction stage was within 0.5 ns of
+       the budget, with each coefficient bit driving about 96 inputs.
+     - high
+     - The loop keeps its four registers with balanced boundaries. The
+       samples are recoded before the loop, ``yi² - yq²`` comes from two
+       squarers in one tree, the widths are as narrow as the correction range
+       allows, and the four lanes' correction logic is to be placed as one
+       cluster.
+     - Trial placement record (planned), with placed timing of the loop's
+       four stages at the slow corner in the trial netlist. Run record
+       *Calibration loop in the reference model*, and testbench run
+       ``calibration``.
+   * - R7
+     - A core reset after the core raised ``ack`` but before the register side
+       sampled it either pulsed ``reg_ack`` during the reset with reset data,
+       or repeated the access after the reset.
+     - medium
+     - The core side's ``ack`` and read data have no core reset and fall with
+       the request. A performed transfer completes with its own data, and an
+       unperformed one is performed after the reset. The specification gives
+       the outcome in every phase of a transfer.
+     - Testbench run ``resets``, with a core reset, a register-side reset and
+       both together at minimum length, in mid-traffic and swept over every
+       ``reg_clk`` cycle of a transfer, each followed by an access.
+   * - R8
+     - The first floorplan placed the lane exchange after zones of equal
+       width. That left 72k of 92k cells west of it at 79 to 86% local
+       utilization, with the east at about 40%.
+     - high
+     - Zones are sized from each unit's cell area, with about two thirds of
+       the placeable area west of the exchange. The phase memories move to the
+       east end.
+     - Floorplan check (planned), reporting utilization per zone at the start
+       of placement, judged at global route. The floorplan stage already
+       reports each zone's share and cell area.
+   * - R9
+     - With the requirement's 1.9 mm² of cells the 58% core without halos was
+       2.94 mm wide, narrower than the 2.89 mm south row with its channels.
+       The fallback of a third spine pair left no room for the west and east
+       zones.
+     - high
+     - The outline counts the halos and channels, which gives a core about
+       3.06 mm wide at 1.9 mm². The fallback is gone, and the channels and the
+       pin window shrink before any macro moves.
+     - Outline derivation in the *Coypu-DEMOD Specification*, section "Outline".
+       The floorplan stage stops when a south-row channel is narrower than
+       20 µm.
+   * - R10
+     - Utilization counted the halos as placeable, so 58% was really 63.6%
+       and the final drop's 63% was 68.7%. Sign-off's ``utilisation_pct``
+       counts the macros too and read about 67%.
+     - medium
+     - Utilization is the standard-cell area over the core less macros, halos
+       and channel blockages, measured by the project's own check and named
+       as such.
+     - Floorplan check (planned), in CI on the placed base and final-drop
+       layouts.
+   * - R11
+     - The calibration loop added the error to the coefficient. That is
+       positive feedback, and the imbalance grew until g saturated.
+     - high
+     - The update subtracts the four-lane sum.
+     - Model tests ``test_calibration_converges`` and
+       ``test_calibration_wrong_sign_diverges`` in ``model/test_model.py``,
+       and testbench run ``calibration``.
+   * - R12
+     - A register-side reset during a transfer cleared the address, write flag
+       and data asynchronously while the core was sampling them, so a write to
+       0x24 could land at 0x04.
+     - high
+     - The payload registers have no reset, and they load only after the
+       register side has seen ``ack`` low.
+     - Testbench run ``resets``, with the reset swept over every ``reg_clk``
+       cycle of a transfer.
+   * - R13
+     - A short gap between A-lines restarted the transform's phase counter,
+       so the last stage-2 differences of the earlier A-line took wrong
+       twiddles.
+     - high
+     - Each stage's counter is started by the start flag delayed to that
+       stage and runs for 128 cycles.
+     - Testbench run ``gaps``, with every gap from 0 to 160.
+   * - R14
+     - A roll-off curve written during streaming could mix two curves in one
+       A-line.
+     - medium
+     - The roll-off is not built in the base. The curve may be written only
+       with the roll-off disabled and no roll-off A-line in flight, which
+       ``STATUS.ROLLOFF_IN_USE`` shows.
+     - A final-drop testbench run that updates the curve during streaming
+       (planned).
+
+The review also found these parts sound: the macro sizes and pin edges, the pin
+counts per edge, the unwrap's bank and address map with its page alternation,
+the split of the transform into four lanes, the latency sum of 302 cycles
+against 340, the port budgets with the port flops at the pins, the routing
+capacity of the exchange gap and the grid's IR margin. The SRAM read paths
+close at about +0.3 ns only with the early SRAM clock branch and at about
+-0.06 ns without it.
