@@ -1,0 +1,323 @@
+// Framing model and output checker
+
+module output_checker
+  import coypu_tb_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        judge,
+  input  logic        in_valid,
+  input  logic        in_start,
+  input  logic        out_valid,
+  input  logic        out_start,
+  input  logic [63:0] out_i,
+  input  logic [63:0] out_q
+);
+
+`include "tests/cases/cases.svh"
+
+  typedef struct {
+    longint cycle;
+    int     number;
+    int     block0;
+    int     block1;
+    int     cal_base;
+  } aline_t;
+
+  logic [127:0] expected [NUM_ALINES * 4 * 128];
+  logic [127:0] cal_expected [NUM_CAL_BEATS];
+
+  initial begin
+    $readmemh("tests/cases/expected_out.hex", expected);
+    $readmemh("tests/cases/cal_expected.hex", cal_expected);
+  end
+
+  // Number of the cycle now on the pins
+  longint cycle = 0;
+
+  // Register values as the core sees them
+  logic   enabled = 1'b0;
+  logic   enable_changing = 1'b0;
+  int     current_set = 0;
+  int     next_set = 0;
+  logic   set_changing = 1'b0;
+
+  // Input framing model
+  int     beats_left = 0;
+  int     announced[$];
+  aline_t flight[$];
+  int     accepted = 0;
+  int     cal_alines = 0;
+  int     model_holes = 0;
+  int     model_starts = 0;
+  int     model_alines = 0;
+  logic [3:0] model_errors = 4'h0;
+
+  // Output frame state
+  aline_t current;
+  int     frame_beat = -1;
+  logic   match0;
+  logic   match1;
+  int     wrong0;
+  int     wrong1;
+  string  first_wrong0;
+  string  first_wrong1;
+  int     checked = 0;
+  int     matched_new = 0;
+  int     latency_min = 1 << 30;
+  int     latency_max = -1;
+  longint out_starts[$];
+
+  // Announce the data of the next accepted A-line
+  function automatic void announce(int a);
+    announced.push_back(a);
+  endfunction
+
+  function automatic void begin_settings(int set);
+    next_set = set;
+    set_changing = 1'b1;
+  endfunction
+
+  function automatic void end_settings();
+    current_set = next_set;
+    set_changing = 1'b0;
+  endfunction
+
+  function automatic void begin_enable();
+    enable_changing = 1'b1;
+  endfunction
+
+  function automatic void end_enable(logic value);
+    enabled = value;
+    enable_changing = 1'b0;
+  endfunction
+
+  function automatic int in_flight();
+    return flight.size() + (frame_beat >= 0 ? 1 : 0) + (beats_left > 0 ? 1 : 0);
+  endfunction
+
+  function automatic void clear_counts();
+    model_holes = 0;
+    model_starts = 0;
+  endfunction
+
+  // Take the registers to their reset values
+  function automatic void core_reset();
+    enabled = 1'b0;
+    enable_changing = 1'b0;
+    current_set = 0;
+    next_set = 0;
+    set_changing = 1'b0;
+    beats_left = 0;
+    announced.delete();
+    flight.delete();
+    frame_beat = -1;
+    model_holes = 0;
+    model_starts = 0;
+    model_alines = 0;
+    model_errors = 4'h0;
+  endfunction
+
+  // Follow the framing rules on the input pins
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset();
+    end else if (beats_left > 0) begin
+      if (in_start) begin
+        model_starts = model_starts < 16'hFFFF ? model_starts + 1 : model_starts;
+        model_errors |= ERROR_START_IN_ALINE;
+      end
+      if (!in_valid) begin
+        model_holes = model_holes < 16'hFFFF ? model_holes + 1 : model_holes;
+        model_errors |= ERROR_HOLE;
+      end
+      beats_left--;
+    end else if (in_start && (enabled || enable_changing)) begin
+      aline_t entry;
+      int a;
+      if (enable_changing) begin
+        fail($sformatf("testbench: start at cycle %0d while ENABLE is being written", cycle));
+      end
+      if (announced.size() == 0) begin
+        fail($sformatf("testbench: accepted start at cycle %0d was not announced", cycle));
+        a = ALINE_FRAME_ONLY;
+      end else begin
+        a = announced.pop_front();
+      end
+      entry.cycle = cycle;
+      entry.number = accepted;
+      entry.block0 = a;
+      entry.block1 = -1;
+      entry.cal_base = 0;
+      if (a >= 0) begin
+        entry.block0 = 4 * a + current_set;
+        if (set_changing && next_set != current_set) begin
+          entry.block1 = 4 * a + next_set;
+        end
+      end else if (a == ALINE_CAL) begin
+        entry.cal_base = 128 * cal_alines;
+        cal_alines++;
+      end
+      flight.push_back(entry);
+      accepted++;
+      model_alines++;
+      if (!in_valid) begin
+        model_holes = model_holes < 16'hFFFF ? model_holes + 1 : model_holes;
+        model_errors |= ERROR_HOLE;
+      end
+      beats_left = 127;
+    end else if (in_valid && in_start !== 1'b1 && enable_changing) begin
+      fail($sformatf("testbench: valid beat at cycle %0d while ENABLE is being written", cycle));
+    end else if (in_valid && in_start !== 1'b1 && enabled) begin
+      model_errors |= ERROR_STRAY_BEAT;
+    end
+    cycle = cycle + 1;
+  end
+
+  function automatic logic [127:0] expected_beat(int block, int cal_base, int j);
+    if (block == ALINE_CAL) begin
+      return cal_expected[cal_base + j];
+    end
+    if (block == ALINE_ZERO) begin
+      return 128'h0;
+    end
+    return expected[block * 128 + j];
+  endfunction
+
+  function automatic string difference(int j, logic [127:0] want, logic [127:0] got);
+    for (int l = 0; l < 4; l++) begin
+      if (want[16*l +: 16] !== got[16*l +: 16] || want[64 + 16*l +: 16] !== got[64 + 16*l +: 16]) begin
+        return $sformatf("beat %0d lane %0d (depth %0d, cycle %0d): expected I %0d Q %0d, got I %0d Q %0d",
+                         j, l, 4 * j + l, cycle, $signed(want[16*l +: 16]), $signed(want[64 + 16*l +: 16]),
+                         $signed(got[16*l +: 16]), $signed(got[64 + 16*l +: 16]));
+      end
+    end
+    return $sformatf("beat %0d: unknown bits", j);
+  endfunction
+
+  // Compare one output beat with the candidates
+  function automatic void compare(int j);
+    logic [127:0] got;
+    logic [127:0] want;
+    got = {out_q, out_i};
+    if (current.block0 == ALINE_FRAME_ONLY) begin
+      return;
+    end
+    want = expected_beat(current.block0, current.cal_base, j);
+    if (got !== want) begin
+      if (wrong0 == 0) begin
+        first_wrong0 = difference(j, want, got);
+      end
+      wrong0++;
+      match0 = 1'b0;
+    end
+    if (current.block1 >= 0) begin
+      want = expected_beat(current.block1, 0, j);
+      if (got !== want) begin
+        if (wrong1 == 0) begin
+          first_wrong1 = difference(j, want, got);
+        end
+        wrong1++;
+        match1 = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic string name_of(aline_t entry);
+    if (entry.block0 == ALINE_CAL) begin
+      return $sformatf("calibration A-line %0d", entry.cal_base / 128);
+    end
+    if (entry.block0 == ALINE_FRAME_ONLY) begin
+      return "framing-only A-line";
+    end
+    if (entry.block0 == ALINE_ZERO) begin
+      return "all-zero A-line";
+    end
+    if (entry.block1 >= 0) begin
+      return $sformatf("block %0d or %0d", entry.block0, entry.block1);
+    end
+    return $sformatf("block %0d", entry.block0);
+  endfunction
+
+  function automatic void finish_frame();
+    checked++;
+    if (current.block0 == ALINE_FRAME_ONLY) begin
+      $display("  output A-line %0d (start cycle %0d): 128 beats, data not judged", current.number, current.cycle);
+    end else if (match0 || (current.block1 >= 0 && match1)) begin
+      if (current.block1 >= 0 && !match0) begin
+        matched_new++;
+      end
+      $display("  output A-line %0d (start cycle %0d): matches %s%s", current.number, current.cycle, name_of(current),
+               current.block1 >= 0 ? (match0 ? ", old settings" : ", new settings") : "");
+    end else begin
+      fail($sformatf("output A-line %0d (input start cycle %0d, %s): %0d beats differ, first at %s",
+                     current.number, current.cycle, name_of(current), wrong0, first_wrong0));
+      if (current.block1 >= 0) begin
+        fail($sformatf("output A-line %0d against block %0d: %0d beats differ, first at %s",
+                       current.number, current.block1, wrong1, first_wrong1));
+      end
+    end
+  endfunction
+
+  // Judge the output pins in every cycle
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      frame_beat = -1;
+      flight.delete();
+    end
+    if (judge) begin
+      if ($isunknown({out_valid, out_start})) begin
+        fail("out_valid or out_start is unknown");
+      end
+      if (out_valid !== 1'b1 && (out_i !== 64'h0 || out_q !== 64'h0)) begin
+        fail($sformatf("out_i/out_q not 0 while out_valid is 0 (cycle %0d)", cycle));
+      end
+      if (out_start === 1'b1 && out_valid !== 1'b1) begin
+        fail($sformatf("out_start without out_valid (cycle %0d)", cycle));
+      end
+      if (!rst_n && out_valid === 1'b1) begin
+        fail($sformatf("out_valid during core reset (cycle %0d)", cycle));
+      end
+      if (frame_beat >= 0) begin
+        if (out_valid !== 1'b1 || out_start === 1'b1) begin
+          fail($sformatf("output A-line %0d cut after %0d beats (cycle %0d)", current.number, frame_beat, cycle));
+          frame_beat = -1;
+        end else begin
+          compare(frame_beat);
+          frame_beat++;
+          if (frame_beat == 128) begin
+            finish_frame();
+            frame_beat = -1;
+          end
+        end
+      end else if (out_valid === 1'b1 && rst_n) begin
+        if (out_start !== 1'b1) begin
+          fail($sformatf("out_valid without out_start outside an A-line (cycle %0d)", cycle));
+        end else if (flight.size() == 0) begin
+          fail($sformatf("output A-line at cycle %0d with no accepted start", cycle));
+        end else begin
+          int latency;
+          current = flight.pop_front();
+          latency = int'(cycle - current.cycle);
+          latency_min = latency < latency_min ? latency : latency_min;
+          latency_max = latency > latency_max ? latency : latency_max;
+          if (latency != SPEC_LATENCY) begin
+            fail($sformatf("output A-line %0d: latency %0d cycles, expected %0d", current.number, latency, SPEC_LATENCY));
+          end
+          out_starts.push_back(cycle);
+          match0 = 1'b1;
+          match1 = 1'b1;
+          wrong0 = 0;
+          wrong1 = 0;
+          compare(0);
+          frame_beat = 1;
+        end
+      end
+      if (flight.size() > 0 && cycle > flight[0].cycle + longint'(SPEC_LATENCY)) begin
+        fail($sformatf("no output for the A-line accepted at cycle %0d", flight[0].cycle));
+        void'(flight.pop_front());
+      end
+    end
+  end
+
+endmodule
