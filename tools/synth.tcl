@@ -56,6 +56,12 @@ read_sdc -read_dir $::env(SDC_READ_DIR) $::env(FUNC_SDC)
 # Synthesis takes a late cell derate 5% above the constraints' own.
 set_timing_derate -late 1.10 -cell_delay
 
+# Aim at 88% of the period
+# At the full period the placed block missed by 0.57 ns on multiplier product
+# stages that synthesis had slowed to save area; at 88% it placed with +0.05 ns
+# for 4.6% more cell area.
+set_layout_estimate -figures {aim 0.88}
+
 # Build the netlist
 puts "synth: building $design"
 synthesize -stages $out_dir/stages
