@@ -17,3 +17,8 @@ EQUIVALENCE_SCRIPT := tools/eqcheck.sh
 EQUIVALENCE_BUDGET_S := 3600
 EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(THREADS) EQCHECK_BUDGET_S=$(EQUIVALENCE_BUDGET_S) \
 	$(EQUIVALENCE_SCRIPT) $(DESIGN) $(RTL_LIST) $(NETLIST) $(SYNTH_DIR)/stages $(EQ_DIR) $(SLOW_LIBS)
+
+# Layout stages: the router takes OpenROAD's command line and Tcl
+PNR     := laypnr -exit
+# The clock tree stage gets the router's own skew bound from a hook
+PNR_CTS  = CTS_HOOK_TCL=tools/cts_hook.tcl $(PNR)
