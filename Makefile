@@ -15,6 +15,24 @@ SRAMS     := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
+# Layout views: the platform's technology and cell LEF, which sign-off also
+# reads, and the kit's for the memories
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+             $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+             $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+KIT_TECH  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+CELL_GDS  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS  := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+# The memories' GDS holds empty placeholder cells of the bit-cell kit
+SRAM_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# Open tools for pictures, checks and the GDS merge
+PYTHON_EXE ?= /opt/eda/bin/python
+OPENROAD   := openroad -exit -no_init
+PICTURE    := QT_QPA_PLATFORM=offscreen $(OPENROAD)
+SIGNOFF    := signoff run signoff/$(DESIGN).toml
+
 # Build folders
 BUILD     := build/$(DESIGN)
 SYNTH_DIR := $(BUILD)/synth
@@ -44,3 +62,70 @@ $(NETLIST): $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) scripts/unit_ar
 eqcheck: $(NETLIST)
 	mkdir -p $(EQ_DIR)
 	$(EQUIVALENCE) 2>&1 | tee $(EQ_DIR)/run.log
+
+# Layout stages, each from the database of the one before
+LAYOUT      := $(BUILD)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+CTS_COMMON  := $(FLOW_COMMON) flow/corners.tcl
+
+.PHONY: floorplan place cts route finish gds picture check-floorplan early
+
+$(LAYOUT)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(FUNC_SDC)
+	mkdir -p $(LAYOUT)/logs
+	$(PNR) -log $(LAYOUT)/logs/1_floorplan.log flow/floorplan.tcl
+
+$(LAYOUT)/2_scan_swap.odb: flow/scan_swap.tcl $(FLOW_COMMON) $(LAYOUT)/1_floorplan.odb
+	$(PNR) -log $(LAYOUT)/logs/2_scan_swap.log flow/scan_swap.tcl
+
+$(LAYOUT)/3_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(LAYOUT)/2_scan_swap.odb
+	$(PNR) -log $(LAYOUT)/logs/3_pdn.log flow/pdn.tcl
+
+$(LAYOUT)/4_place.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(LAYOUT)/3_pdn.odb
+	$(PNR) -log $(LAYOUT)/logs/4_place.log flow/place.tcl
+
+$(LAYOUT)/4_cts.odb: flow/cts.tcl tools/cts_hook.tcl $(CTS_COMMON) $(FUNC_SDC) $(LAYOUT)/4_place.odb
+	$(PNR_CTS) -log $(LAYOUT)/logs/4_cts.log flow/cts.tcl
+
+$(LAYOUT)/5_2_route.odb: flow/route.tcl $(CTS_COMMON) $(LAYOUT)/4_cts.odb
+	$(PNR) -log $(LAYOUT)/logs/5_route.log flow/route.tcl
+
+$(LAYOUT)/5_3_fill.odb: flow/fill.tcl $(CTS_COMMON) $(LAYOUT)/5_2_route.odb
+	$(PNR) -log $(LAYOUT)/logs/5_3_fill.log flow/fill.tcl
+
+$(LAYOUT)/5_4_eco.odb: flow/eco.tcl $(CTS_COMMON) $(LAYOUT)/5_3_fill.odb
+	$(PNR) -log $(LAYOUT)/logs/5_4_eco.log flow/eco.tcl
+
+$(LAYOUT)/6_final.def: flow/finish.tcl $(CTS_COMMON) $(LAYOUT)/5_4_eco.odb
+	$(PNR) -log $(LAYOUT)/logs/6_final.log flow/finish.tcl
+
+$(LAYOUT)/6_final.gds: scripts/merge_gds.py $(LAYOUT)/6_final.def
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(LAYOUT)/6_final.def \
+	  $(foreach lef,$(FLOW_LEFS),--lef $(lef)) \
+	  --gds $(CELL_GDS) $(foreach gds,$(SRAM_GDS),--gds $(gds)) \
+	  --map $(KIT_TECH)/sg13g2.map --top $(DESIGN) --allow-empty '$(SRAM_EMPTY)' --out $@ \
+	  2>&1 | tee $(LAYOUT)/logs/6_gds.log
+
+$(LAYOUT)/4_place.png: $(LAYOUT)/4_place.odb scripts/layout_image.tcl
+	IMAGE_DEF=$(LAYOUT)/4_place.def $(PICTURE) scripts/layout_image.tcl
+
+$(LAYOUT)/6_final.png: scripts/layout_picture.py $(LAYOUT)/6_final.gds
+	$(PYTHON_EXE) scripts/layout_picture.py $(LAYOUT)/6_final.gds --layers $(KIT_TECH)/sg13g2.lyp --width 1600 --out $@
+
+floorplan: $(LAYOUT)/3_pdn.odb
+place: $(LAYOUT)/4_place.odb $(LAYOUT)/4_place.png
+cts: $(LAYOUT)/4_cts.odb
+route: $(LAYOUT)/5_2_route.odb
+finish: $(LAYOUT)/6_final.def
+gds: $(LAYOUT)/6_final.gds
+picture: $(LAYOUT)/4_place.png $(LAYOUT)/6_final.png
+
+# Floorplan and scan targets, entering placement and placed
+check-floorplan: $(LAYOUT)/4_place.odb
+	CHECK_DEF=$(LAYOUT)/3_pdn.def $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DEF=$(LAYOUT)/4_place.def $(OPENROAD) scripts/check_floorplan.tcl
+
+# Constraints and taps on the placed layout
+early: $(LAYOUT)/4_place.odb
+	$(SIGNOFF) --early $(LAYOUT)/4_place.def
+
+include tools/checks.mk

@@ -264,8 +264,9 @@ dict for {inst where} $placement {
     [expr {$core_margin_x + $x}] [expr {$core_margin_y + $y}]]
 }
 
-# Keep the pin edges clear
-cut_rows -halo_width_x 0 -halo_width_y $macro_halo
+# Keep the pin edges clear, and the rows off the macros' sides, whose Metal1
+# the rails would otherwise short
+cut_rows -halo_width_x $row_macro_gap -halo_width_y $macro_halo
 
 # Keep the channels clear for routing. Their row pieces go as well, because no
 # pair of supply straps reaches into a channel.

@@ -63,6 +63,7 @@ set core_frozen {}
 
 # Floorplan: macros, halos and channels
 set macro_halo 40.0
+set row_macro_gap 2.0
 set channel_min 20.0
 set macro_roles [list \
   window [list $sp_master *u_window*  {}] \
@@ -135,7 +136,9 @@ set tm1_pitch 75.6
 set tm1_offset 13.6
 set m5_width 1.2
 set m5_pitch 75.6
-set m5_offset 20.0
+# Centre each Metal5 strap between two rails, so that the Metal5 landing of
+# every rail-to-TopMetal1 stack keeps its spacing to the straps
+set m5_offset 20.79
 set sram_m5_width 2.0
 set sram_m5_pitch 20.0
 set sram_m5_offset 5.0
