@@ -129,3 +129,30 @@ early: $(LAYOUT)/4_place.odb
 	$(SIGNOFF) --early $(LAYOUT)/4_place.def
 
 include tools/checks.mk
+
+# Continuous integration: the function checks, the flow through detailed
+# routing, the floorplan check, the early sign-off run on the placed layout
+# and equivalence. The flow stops on a router violation or negative slack
+# that signoff/pending does not list.
+.PHONY: check check-model check-function check-layout
+CI_OUT := build/signoff/ci
+
+check: check-model check-function gds check-floorplan early check-layout eqcheck
+
+check-model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+check-function:
+	$(SIGNOFF) -j 8 --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+check-layout: $(LAYOUT)/6_final.gds
+	$(SIGNOFF) -j 8 --only placement,macros,grid --out $(CI_OUT)/layout
+
+# Sign-off: every level from a clean checkout to GDS, the command, and the
+# project's own checks of what it does not measure
+.PHONY: signoff
+signoff: gds picture check-floorplan
+	$(SIGNOFF) -j 8
+	$(MAKE) xcheck scan-routed

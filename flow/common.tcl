@@ -219,3 +219,22 @@ proc scan_flops_of {clock domain_name} {
   }
   return $flops
 }
+
+# Whether signoff/pending lists a check of the design, so that the flow lets
+# a known miss pass and stops on any other
+proc pending_lists {check} {
+  set path [file join $::flow_root signoff pending]
+  if {![file exists $path]} {
+    return 0
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text \n] {
+    set key [lindex [split [string trim $line]] 0]
+    if {[string match "$::design:$check*" $key]} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -32,4 +32,14 @@ report_checks -path_delay max -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -fields {slew cap}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+# Stop on negative slack that signoff/pending does not list
+foreach corner $corners {
+  foreach {kind check} {-max setup -min hold} {
+    set slack [sta::worst_slack $kind -corner $corner]
+    if {$slack < 0 && ![pending_lists slack]} {
+      error [format "finish: %s slack %.3f ns at the %s corner" $check $slack $corner]
+    }
+  }
+}
 puts "finish: done after [expr {[clock seconds] - $start}] s"

@@ -76,6 +76,6 @@ puts "route: $antennas antenna violations"
 write_db [file join $build_dir 5_2_route.odb]
 write_def [file join $build_dir 5_2_route.def]
 puts "route: written [file join $build_dir 5_2_route.odb] after [expr {[clock seconds] - $start}] s"
-if {$violations > 0 || $antennas > 0} {
+if {($violations > 0 && ![pending_lists routing]) || ($antennas > 0 && ![pending_lists antenna])} {
   error "route: $violations routing and $antennas antenna violations left"
 }
