@@ -115,6 +115,9 @@ puts "place: global placement and repair done after [expr {[clock seconds] - $st
 # Stitch the chains on the first placement
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Put a buffer between every switching port and its logic, scan ports too
+buffer_ports
+
 # Buffer scan_en as a tree. Case analysis holds it at 0 in this mode, and repair
 # leaves the loads of a constant net alone, so the case is lifted for the repair.
 unset_case_analysis [get_ports $scan_enable_port]

@@ -104,8 +104,12 @@ proc prune {inst} {
   }
 }
 
-# Wire each chain from its scan input through the flops to a buffer on its scan output
-set buffer_master [$db findMaster $scan_out_buffer]
+# Wire each chain from its scan input through the flops to a gate on its scan
+# output. The gate passes the chain only while scan_en is high, because most
+# chains end on datapath flops without reset, whose unknown state would
+# otherwise reach scan_out after a functional reset.
+set gate_master [$db findMaster $scan_out_gate]
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
 for {set k 0} {$k < $scan_chains} {incr k} {
   set chain [lindex $chains $k]
   set previous [[$block findBTerm "$scan_in_port\[$k\]"] getNet]
@@ -132,12 +136,13 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     prune $stale
   }
 
-  set buffer [odb::dbInst_create $block $buffer_master "${scan_out_port}_buffer_$k"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm X] connect $out_net
+  set gate [odb::dbInst_create $block $gate_master "${scan_out_port}_gate_$k"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm X] connect $out_net
   lassign [[lindex $chain end] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   puts [format "scan stitch: chain %2d on %-7s %5d flops, ends on %s" $k [dict get $domain [lindex $chain 0]] \
     [llength $chain] [plain_name [[lindex $chain end] getName]]]
 }

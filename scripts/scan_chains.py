@@ -16,6 +16,7 @@ RESET_PORTS = ("rst_n", "reg_rst_n")
 
 # Kit cells that pass a signal on unchanged, or inverted, in one cycle
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate4sd")
+AND_GATES = ("sg13g2_and2_",)
 INVERTERS = ("sg13g2_inv_",)
 CLOCK_GATES = ("sg13g2_slgcp_", "sg13g2_lgcp_")
 LOCKUP_LATCHES = ("sg13g2_dllrq_", "sg13g2_dllr_")
@@ -293,6 +294,8 @@ class Netlist:
             return "clock_gate"
         if master.startswith(LOCKUP_LATCHES):
             return "latch"
+        if master.startswith(AND_GATES):
+            return "and"
         if master.startswith(TIE_HIGH):
             return "tie1"
         if master.startswith(TIE_LOW):
@@ -333,6 +336,11 @@ class Netlist:
                 net = pins.get("CLK")
             elif kind == "latch":
                 net = pins.get("D")
+            elif kind == "and":
+                enable, enable_inverted = self.trace_back(pins.get("B"), ("buffer", "inverter"))
+                if enable != ("port", SCAN_ENABLE) or enable_inverted:
+                    return source, inverted
+                net = pins.get("A")
             if net is None:
                 return ("none",), inverted
 
@@ -406,7 +414,8 @@ def trace(netlist):
             parity ^= inverted
             flops.append(node)
         out_net = netlist.ports.get("%s[%d]" % (SCAN_OUT, k), (None,))[0]
-        source, inverted = netlist.trace_back(out_net, ("buffer", "inverter")) if out_net else (("none",), False)
+        # The chain reaches its port through buffers and the gate that scan_en opens
+        source, inverted = netlist.trace_back(out_net, ("buffer", "inverter", "and")) if out_net else (("none",), False)
         if source[0] == "cell" and source[2] == "Q_N":
             inverted = not inverted
         end = source[1] if source[0] == "cell" else source
