@@ -65,16 +65,21 @@ set_max_delay 25.0 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Scan chains
-# Give the scan ports the whole period. Nothing outside drives or samples
-# them in this mode, but the chain ends still switch, so they stay timed
-# with their hold check. Chain 0 holds the register-port domain, chains 1
-# to 15 the core.
+# Nothing outside drives or samples the scan ports in this mode, and with
+# scan_en held low no path reaches them. They get the budget of the sample
+# and depth buses all the same, so that a path that case analysis fails to
+# cut is still timed. Chain 0 holds the register-port domain, chains 1 to 15
+# the core.
 set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$core_clock 0.0 $core_scan_in
-set_output_delay {*}$core_clock 0.0 $core_scan_out
-set_input_delay {*}$port_clock 0.0 [get_ports {scan_in[0]}]
-set_output_delay {*}$port_clock 0.0 [get_ports {scan_out[0]}]
+set_input_delay {*}$core_clock -max 2.5 $core_scan_in
+set_input_delay {*}$core_clock -min 0.0 $core_scan_in
+set_output_delay {*}$core_clock -max 3.1 $core_scan_out
+set_output_delay {*}$core_clock -min 0.0 $core_scan_out
+set_input_delay {*}$port_clock -max 11.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$port_clock -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$port_clock -max 11.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$port_clock -min 0.0 [get_ports {scan_out[0]}]
 
 # Register-port crossing
 # The register side loads the payload (hold_addr, hold_write, hold_wdata)
