@@ -79,7 +79,8 @@
    "+test=tables",
    "+test=resets",
    "+test=regs",
-   "+test=enable"
+   "+test=enable",
+   "+test=limits"
   ],
   "defines": [],
   "timescale": "1ns/1ps"

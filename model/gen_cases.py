@@ -33,7 +33,7 @@ def write_hex(name, words, digits):
     with open(path, "w") as handle:
         for word in words:
             handle.write("%0*x\n" % (digits, word))
-    print("  %-18s %5d lines" % (name, len(words)))
+    print("  %-22s %5d lines" % (name, len(words)))
 
 
 def main():
@@ -98,7 +98,164 @@ def main():
     with open(os.path.join(CASES, "cases.svh"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("  cases.svh")
+
+    write_limit_cases()
     return 0
+
+
+# Limit cases: rounding steps and every clamp of the data path
+
+def depth_samples(y_i, y_q, tables, win_page, fold):
+    return m.unwrap(m.fft512(m.window(y_i, y_q, win_page, tables["window"])), fold)
+
+
+def limit_tables(plan):
+    window = s.limit_window_table()
+    overrides = {}
+    for (beats_i, beats_q), fold, aims in plan:
+        depth = depth_samples(beats_i, beats_q, {"window": window}, 1, fold)
+        for d, part, sign in aims:
+            overrides[d] = s.aim_coefficient(depth[d >> 2][d & 3], part, sign)
+    return {"window": window, "phase": s.limit_phase_tables(overrides)}
+
+
+def limit_cases(edges, plan):
+    alines = []
+    cases = []
+
+    def add(aline, **settings):
+        if not alines or alines[-1] is not aline:
+            alines.append(aline)
+        base = {"win_page": 0, "phase_page": 0, "fold": 0, "cal_g": 0, "cal_p": 0, "cal_enable": 0}
+        base.update(settings)
+        cases.append((len(alines) - 1, base))
+
+    for aline in edges:
+        add(aline)
+    for aline, fold, _ in plan:
+        add(aline, win_page=1, phase_page=1, fold=fold)
+    full = s.full_scale_aline()
+    for g, p in s.CORRECTION_CORNERS:
+        add(full, cal_g=g, cal_p=p)
+    for ratio, value, seed in s.RAIL_CASES:
+        add(s.rail_aline(ratio, seed), cal_g=value, cal_p=value, cal_enable=1)
+    return alines, cases
+
+
+def clamps(settings, aline, result, tables):
+    """Clamp events of one case, as (unit, detail, sign)."""
+    found = set()
+    beats_i, beats_q = aline
+
+    # Correction
+    if not settings["cal_enable"]:
+        g = settings["cal_g"]
+        p = settings["cal_p"]
+        for n in range(m.BEATS):
+            for k in range(m.LANES):
+                x_i = beats_i[n][k]
+                x_q = beats_q[n][k]
+                for name, raw in (("I", x_i + ((x_i * g + x_q * p) >> 12)), ("Q", x_q + ((x_i * p - x_q * g) >> 12))):
+                    if raw != m.sat(raw, 12):
+                        found.add(("correction", name, 1 if raw > 0 else -1))
+
+    # Accumulators
+    for acc_g, acc_p in result.acc:
+        for name, value in (("g", acc_g), ("p", acc_p)):
+            if value in (m.sat(1 << 30, m.ACC_W), m.sat(-(1 << 30), m.ACC_W)):
+                found.add(("accumulator", name, 1 if value > 0 else -1))
+
+    # Window and phase correction, from the corrected samples of the stream
+    y_i = result.alines[0]["i"]
+    y_q = result.alines[0]["q"]
+    for n in range(m.BEATS):
+        word = tables["window"][(settings["win_page"] << 7) | n]
+        for k in range(m.LANES):
+            w = (word >> (16 * k)) & 0xFFFF
+            for y in (y_i[n][k], y_q[n][k]):
+                raw = (y * w) >> 11
+                if raw != m.sat(raw, 16):
+                    found.add(("window", "", 1 if raw > 0 else -1))
+    depth = depth_samples(y_i, y_q, tables, settings["win_page"], settings["fold"])
+    for j in range(m.BEATS):
+        for l in range(m.LANES):
+            a = depth[j][l]
+            c = m.phase_coefficient(tables["phase"], settings["phase_page"], j, l)
+            for name, raw in (("re", (a[0] * c[0] - a[1] * c[1] + 8192) >> 14),
+                              ("im", (a[0] * c[1] + a[1] * c[0] + 8192) >> 14)):
+                if raw != m.sat(raw, 16):
+                    found.add(("phase", "lane %d %s" % (l, name), 1 if raw > 0 else -1))
+    return found
+
+
+def write_limit_cases():
+    print("building the limit cases")
+    edges, steps = s.edge_alines()
+    print("  %d A-lines with %s eighth-turn products on a rounding step per lane"
+          % (len(edges), "/".join(str(sum(steps[k::m.LANES])) for k in range(m.LANES))))
+    plan = s.saturation_plan()
+    tables = limit_tables(plan)
+    alines, cases = limit_cases(edges, plan)
+
+    # Run every case as a stream from idle, the accumulators loaded beforehand
+    expected = []
+    final = []
+    reached = set()
+    for index, settings in cases:
+        beats_i, beats_q = alines[index]
+        stream = [(1, 1 if n == 0 else 0, beats_i[n], beats_q[n]) for n in range(m.BEATS)]
+        regs = {"enable": 1}
+        regs.update(settings)
+        result = m.run_stream(stream, tables, regs)
+        beats = [pack(out_q, 16) << 64 | pack(out_i, 16) for valid, _, out_i, out_q in result.out if valid]
+        if len(beats) != m.BEATS:
+            raise SystemExit("limit case gave %d output beats" % len(beats))
+        expected.extend(beats)
+        final.extend(m.read_coefficient(value) for value in result.acc[-1])
+        reached |= clamps(settings, alines[index], result, tables)
+
+    # Require both rails of every clamp
+    needed = {("window", "", 1), ("window", "", -1)}
+    for name in ("I", "Q"):
+        needed |= {("correction", name, 1), ("correction", name, -1)}
+    for name in ("g", "p"):
+        needed |= {("accumulator", name, 1), ("accumulator", name, -1)}
+    for lane, part, sign in s.SATURATION_TARGETS:
+        needed.add(("phase", "lane %d %s" % (lane, ("re", "im")[part]), sign))
+    missing = sorted(needed - reached)
+    print("  %d of %d clamp directions reached" % (len(needed & reached), len(needed)))
+    if missing:
+        raise SystemExit("limit cases miss the clamps %s" % missing)
+
+    write_hex("limit_win_table.hex", tables["window"], 16)
+    write_hex("limit_phase0_table.hex", tables["phase"][0], 16)
+    write_hex("limit_phase1_table.hex", tables["phase"][1], 16)
+    write_hex("limit_alines_in.hex", [input_word(beats_i[n], beats_q[n])
+                                      for beats_i, beats_q in alines for n in range(m.BEATS)], 24)
+    write_hex("limit_expected.hex", expected, 32)
+    write_hex("limit_final.hex", final, 8)
+
+    def column(key):
+        return ", ".join(str(settings[key]) for _, settings in cases)
+
+    lines = [
+        "// Limit case parameters, generated by model/gen_cases.py",
+        "",
+        "localparam int NUM_LIMIT_ALINES = %d;" % len(alines),
+        "localparam int NUM_LIMIT_CASES = %d;" % len(cases),
+        "",
+        "// A-line, settings and loaded coefficients of each case",
+        "localparam int LIMIT_ALINE [NUM_LIMIT_CASES] = '{%s};" % ", ".join(str(index) for index, _ in cases),
+        "localparam int LIMIT_WIN_PAGE [NUM_LIMIT_CASES] = '{%s};" % column("win_page"),
+        "localparam int LIMIT_PHASE_PAGE [NUM_LIMIT_CASES] = '{%s};" % column("phase_page"),
+        "localparam int LIMIT_FOLD [NUM_LIMIT_CASES] = '{%s};" % column("fold"),
+        "localparam int LIMIT_CAL_G [NUM_LIMIT_CASES] = '{%s};" % column("cal_g"),
+        "localparam int LIMIT_CAL_P [NUM_LIMIT_CASES] = '{%s};" % column("cal_p"),
+        "localparam int LIMIT_CAL_ENABLE [NUM_LIMIT_CASES] = '{%s};" % column("cal_enable"),
+    ]
+    with open(os.path.join(CASES, "limits.svh"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("  limits.svh")
 
 
 if __name__ == "__main__":

@@ -3,7 +3,8 @@
 import math
 import random
 
-from coypu_model import BEATS, LANES, POINTS
+import coypu_model
+from coypu_model import BEATS, LANE_POINTS, LANES, POINTS
 
 
 class Source:
@@ -199,3 +200,248 @@ def calibration_stream():
             for _ in range(CAL_GAP_CYCLES):
                 stream.append((0, 0, (0,) * LANES, (0,) * LANES))
     return stream
+
+
+# Limit tables: page 0 passes samples unchanged, page 1 drives the multipliers into their clamps
+
+LIMIT_WINDOW = (32768, 65535)
+
+
+def limit_window_table():
+    words = []
+    for w in LIMIT_WINDOW:
+        words.extend([sum(w << (16 * k) for k in range(LANES))] * BEATS)
+    return words
+
+
+def large_coefficient(d):
+    # Every eighth depth takes a corner of the range, the rest turn at magnitude 2
+    corners = ((32767, 32767), (-32768, 32767), (-32768, -32768), (32767, -32768))
+    if d % 8 == 0:
+        return corners[(d // 8) % 4]
+    phi = 2.0 * math.pi * 37 * d / POINTS
+    return (quantize(32767.0 * math.cos(phi)), quantize(32767.0 * math.sin(phi)))
+
+
+def limit_phase_tables(overrides=None):
+    """overrides maps depth to a coefficient on page 1."""
+    overrides = overrides or {}
+    tables = [[], []]
+    for page in range(2):
+        for j in range(BEATS):
+            for memory in range(2):
+                word = 0
+                for h in range(2):
+                    d = 4 * j + 2 * memory + h
+                    if page == 0:
+                        re, im = 16384, 0
+                    else:
+                        re, im = overrides.get(d, large_coefficient(d))
+                    word |= ((re & 0xFFFF) | (im & 0xFFFF) << 16) << (32 * h)
+                tables[memory].append(word)
+    return tables
+
+
+# Eighth-turn twiddles of the 8-point stages at their rounding steps
+
+EIGHTH_TURNS = (coypu_model.TWIDDLE_128[16], coypu_model.TWIDDLE_128[48])
+ROUNDING_MARGIN = 8
+EDGE_ALINES = 4
+
+
+def eighth_turn_inputs(samples):
+    """Inputs of the W8^1 and W8^3 products of one lane, by (block, position), from the model's own transform."""
+    found = {}
+    levels = []
+    plain_radix = coypu_model.radix22
+    plain_cmul = coypu_model.cmul
+
+    def radix(data, base, n):
+        levels.append([base, n, 0])
+        plain_radix(data, base, n)
+        levels.pop()
+
+    def product(a, w):
+        level = levels[-1]
+        if level[1] == 8:
+            if w in EIGHTH_TURNS:
+                found[(level[0] // 8, level[2])] = (a, w)
+            level[2] += 1
+        return plain_cmul(a, w)
+
+    # Wrap the model's stage and multiply for this call only, so the trace follows its own order
+    coypu_model.radix22 = radix
+    coypu_model.cmul = product
+    try:
+        coypu_model.lane_transform(samples)
+    finally:
+        coypu_model.radix22 = plain_radix
+        coypu_model.cmul = plain_cmul
+    return found
+
+
+def near_step(value):
+    residue = (value + 8192) % 16384
+    return residue < ROUNDING_MARGIN or residue >= 16384 - ROUNDING_MARGIN
+
+
+def rounding_steps(found):
+    count = 0
+    for a, w in found.values():
+        count += near_step(a[0] * w[0] - a[1] * w[1])
+        count += near_step(a[0] * w[1] + a[1] * w[0])
+    return count
+
+
+def tone_positions():
+    """Lane bin that feeds each eighth-turn product."""
+    positions = {}
+    for k in range(LANE_POINTS):
+        tone = [(quantize(1000.0 * math.cos(2.0 * math.pi * k * n / LANE_POINTS)),
+                 quantize(1000.0 * math.sin(2.0 * math.pi * k * n / LANE_POINTS))) for n in range(LANE_POINTS)]
+        for key, (a, _) in eighth_turn_inputs(tone).items():
+            if abs(complex(*a)) > 500.0:
+                positions[key] = (k, complex(*a) / 1000.0)
+    return positions
+
+
+def step_sums(c, limit):
+    return [x for x in range(-limit, limit + 1) if near_step(c * x)]
+
+
+def step_target(source, w, sums):
+    # Pick a product input whose real or imaginary result sits on a rounding step
+    c = abs(w[0])
+    s = sums[source.integer(0, len(sums) - 1)]
+    t = source.integer(-300, 300)
+    if source.integer(0, 1):
+        # real part: w[0]*ar - w[1]*ai = c*s
+        sign_r, sign_i = w[0] // c, -w[1] // c
+    else:
+        # imaginary part: w[1]*ar + w[0]*ai = c*s
+        sign_r, sign_i = w[1] // c, w[0] // c
+    return complex(t, sign_i * (s - sign_r * t))
+
+
+def edge_lane(source, positions, scale, iterations=24):
+    """128 lane samples (sample units) whose eighth-turn products sit on rounding steps."""
+    c = abs(EIGHTH_TURNS[0][0])
+    sums = step_sums(c, 2600)
+    keys = sorted(positions)
+    goals = {key: step_target(source, EIGHTH_TURNS[key[1] == 7], sums) for key in keys}
+    coefficients = {key: goals[key] / (scale * positions[key][1]) for key in keys}
+    best = (-1, None)
+    for _ in range(iterations):
+        samples = []
+        for n in range(LANE_POINTS):
+            value = 0j
+            for key in keys:
+                angle = 2.0 * math.pi * positions[key][0] * n / LANE_POINTS
+                value += coefficients[key] * complex(math.cos(angle), math.sin(angle))
+            samples.append((clamp12(quantize(value.real)), clamp12(quantize(value.imag))))
+        found = eighth_turn_inputs([(scale * i, scale * q) for i, q in samples])
+        steps = rounding_steps(found)
+        if steps > best[0]:
+            best = (steps, samples)
+        for key in keys:
+            error = goals[key] - complex(*found[key][0])
+            coefficients[key] += error / (scale * positions[key][1])
+    return best
+
+
+def edge_alines(count=EDGE_ALINES, seed=401):
+    """A-lines for the flat window page (z = 16 y), every lane with products on rounding steps."""
+    source = Source(seed)
+    positions = tone_positions()
+    alines = []
+    steps = []
+    for _ in range(count):
+        lanes = []
+        for k in range(LANES):
+            count_on_steps, samples = edge_lane(source, positions, LIMIT_WINDOW[0] >> 11)
+            lanes.append(samples)
+            steps.append(count_on_steps)
+        beats_i = [tuple(lanes[k][n][0] for k in range(LANES)) for n in range(BEATS)]
+        beats_q = [tuple(lanes[k][n][1] for k in range(LANES)) for n in range(BEATS)]
+        alines.append((beats_i, beats_q))
+    return alines, steps
+
+
+# Saturating tones for the limit window and phase pages
+
+SATURATION_FOLDS = (0, 101, 258, 3, 77, 510, 200, 31)
+SATURATION_TONES = 2
+SATURATION_AMPLITUDE = 1000.0
+SATURATION_TARGETS = tuple((lane, part, sign) for lane in range(LANES) for part in (0, 1) for sign in (1, -1))
+
+
+def tone_aline(tones):
+    """512 samples of complex tones (bin, amplitude, phase), clipped to 12 bits."""
+    samples = []
+    for n in range(POINTS):
+        value = 0j
+        for position, amplitude, start in tones:
+            angle = 2.0 * math.pi * position * n / POINTS + start
+            value += amplitude * complex(math.cos(angle), math.sin(angle))
+        samples.append((clamp12(quantize(value.real)), clamp12(quantize(value.imag))))
+    return to_beats(samples)
+
+
+def saturation_plan(seed=451):
+    """Tones, fold offsets and the depth and direction that each tone must drive into a clamp."""
+    source = Source(seed)
+    plan = []
+    index = 0
+    for fold in SATURATION_FOLDS:
+        tones = []
+        aims = []
+        for _ in range(SATURATION_TONES):
+            lane, part, sign = SATURATION_TARGETS[index % len(SATURATION_TARGETS)]
+            d = 4 * ((37 * index + 11) % BEATS) + lane
+            tones.append(((d + fold) % POINTS, SATURATION_AMPLITUDE, 2.0 * math.pi * source.uniform()))
+            aims.append((d, part, sign))
+            index += 1
+        plan.append((tone_aline(tones), fold, aims))
+    return plan
+
+
+def aim_coefficient(sample, part, sign):
+    # Turn the depth sample onto the chosen axis at a gain of two
+    angle = (0.0 if sign > 0 else math.pi) + (0.5 * math.pi if part else 0.0)
+    turn = angle - math.atan2(sample[1], sample[0])
+    return (quantize(32767.0 * math.cos(turn)), quantize(32767.0 * math.sin(turn)))
+
+
+# Full-scale samples for the correction clamps
+
+def full_scale_aline(seed=461):
+    source = Source(seed)
+    rails = (-2048, 2047)
+    samples = []
+    for n in range(POINTS):
+        if n % 5 == 0:
+            samples.append((rails[source.integer(0, 1)], rails[source.integer(0, 1)]))
+        else:
+            samples.append((source.integer(-2048, 2047), source.integer(-2048, 2047)))
+    return to_beats(samples)
+
+
+CORRECTION_CORNERS = ((511, 511), (-512, -512), (511, -512), (-512, 511))
+
+
+# Imbalanced signals that hold the calibration accumulators at their rails
+
+def rail_aline(ratio, seed):
+    """A real tone with the other component at ratio times it. A negative ratio puts the tone on Q and pushes g
+    and p up, a positive one puts it on I and pushes them down."""
+    source = Source(seed)
+    start = 2.0 * math.pi * source.uniform()
+    samples = []
+    for n in range(POINTS):
+        lead = quantize(1900.0 * math.cos(2.0 * math.pi * 23.4 * n / POINTS + start))
+        follow = quantize(ratio * lead)
+        samples.append((follow, lead) if ratio < 0 else (lead, follow))
+    return to_beats(samples)
+
+
+RAIL_CASES = ((-0.5, 511, 471), (0.5, -512, 472))

@@ -5,6 +5,7 @@ module coypu_demod_tb;
   import coypu_tb_pkg::*;
 
 `include "tests/cases/cases.svh"
+`include "tests/cases/limits.svh"
 
   // Clocks, resets and test pins
   logic clk = 1'b0;
@@ -48,6 +49,10 @@ module coypu_demod_tb;
   logic [63:0] phase0_table [256];
   logic [63:0] phase1_table [256];
   logic [31:0] cal_final [2];
+  logic [63:0] limit_win_table [256];
+  logic [63:0] limit_phase0_table [256];
+  logic [63:0] limit_phase1_table [256];
+  logic [31:0] limit_final [NUM_LIMIT_CASES * 2];
 
   // Register values expected in the core
   logic [31:0] model_regs [logic [7:0]];
@@ -459,6 +464,21 @@ module coypu_demod_tb;
     send(3);
     u_stream.idle(20);
 
+    // Every stage counter must ignore a misplaced start, whatever the spacing
+    progress("misplaced starts in back-to-back A-lines and short gaps");
+    for (int k = 0; k < 12; k++) begin
+      starts = '0;
+      for (int b = 1 + k; b < 128; b += 9 + k) begin
+        starts[b] = 1'b1;
+      end
+      starts[127] = k[0];
+      send(k % 6, k % 6, '0, starts);
+      if (k >= 6) begin
+        u_stream.idle(k - 6);
+      end
+    end
+    u_stream.idle(20);
+
     progress("stray beats outside an A-line");
     u_stream.beat(1'b1, 1'b0, u_stream.alines[5]);
     u_stream.beat(1'b1, 1'b0, u_stream.alines[6]);
@@ -754,6 +774,7 @@ module coypu_demod_tb;
       end
     end
     expect_reg(ADDR_TABLE_ADDR, {22'h0, 2'(TABLE_PHASE0), 8'(17 * 7 + 1)}, "TABLE_ADDR after a granted read");
+    check_reads_after_writes();
 
     // Page 0 still serves a clean A-line
     configure(0, 1'b1);
@@ -761,6 +782,155 @@ module coypu_demod_tb;
     u_stream.idle(1);
     wait_quiet();
     check_counters("after the table tests");
+  endtask
+
+  // Word of a table read check, distinct for every table, word and step
+  function automatic logic [63:0] probe_word(int table_index, int word, int step);
+    logic [31:0] low;
+    low = {4'hC, 4'(table_index), 8'(word), 16'(step * 977 + 13)};
+    return {~low ^ 32'h0F0F_0000, low};
+  endfunction
+
+  task automatic read_and_check(int table_index, int word, logic [63:0] expected, string what);
+    logic [63:0] value;
+    u_host.read(ADDR_TABLE_DATA_LO, value[31:0]);
+    u_host.read(ADDR_TABLE_DATA_HI, value[63:32]);
+    if (value !== expected) begin
+      fail($sformatf("table %0d word %0d read 0x%016h %s, expected 0x%016h", table_index, word, value, what, expected));
+    end
+  endtask
+
+  // Every read returns the word that TABLE_ADDR names, right after posted writes
+  // to its neighbours, to the other memories and to the word itself
+  task automatic check_reads_after_writes();
+    localparam int FIRST = 168;
+    logic [63:0] shadow [3][8];
+    int step;
+    progress("table reads right after posted writes");
+    step = 0;
+    for (int t = 0; t < 3; t++) begin
+      write_reg(ADDR_TABLE_ADDR, {22'h0, 2'(t), 8'(FIRST)});
+      for (int w = 0; w < 8; w++) begin
+        shadow[t][w] = probe_word(t, FIRST + w, step);
+        step++;
+        write_reg(ADDR_TABLE_DATA_LO, shadow[t][w][31:0]);
+        write_reg(ADDR_TABLE_DATA_HI, shadow[t][w][63:32]);
+      end
+    end
+    for (int k = 0; k < 24; k++) begin
+      int t;
+      int w;
+      int other;
+      int other_table;
+      t = k % 3;
+      w = (5 * k) % 8;
+      other = (w + 1 + k % 3) % 8;
+      other_table = k % 4 == 3 ? (t + 1) % 3 : t;
+
+      // Post a new word next door, then read
+      shadow[other_table][other] = probe_word(other_table, FIRST + other, step);
+      step++;
+      write_table_posted(other_table, FIRST + other, shadow[other_table][other]);
+      write_reg(ADDR_TABLE_ADDR, {22'h0, 2'(t), 8'(FIRST + w)});
+      read_and_check(t, FIRST + w, shadow[t][w], $sformatf("after a posted write to table %0d word %0d", other_table, FIRST + other));
+
+      // The high-half read stepped WORD, so the next read takes the next word
+      if (w < 7) begin
+        read_and_check(t, FIRST + w + 1, shadow[t][w + 1], "as the word after the previous read");
+      end
+
+      // Post the word itself and read it straight back
+      shadow[t][w] = probe_word(t, FIRST + w, step);
+      step++;
+      write_table_posted(t, FIRST + w, shadow[t][w]);
+      write_reg(ADDR_TABLE_ADDR, {22'h0, 2'(t), 8'(FIRST + w)});
+      read_and_check(t, FIRST + w, shadow[t][w], "right after posting it");
+    end
+
+    // The same word of all three memories, read in turn
+    for (int w = 0; w < 8; w += 3) begin
+      for (int t = 0; t < 3; t++) begin
+        write_reg(ADDR_TABLE_ADDR, {22'h0, 2'(t), 8'(FIRST + w)});
+        read_and_check(t, FIRST + w, shadow[t][w], "after the same word of another memory");
+      end
+    end
+    expect_reg(ADDR_ERROR, 32'h0, "ERROR after the read checks");
+  endtask
+
+  // limits: rounding steps and every clamp of the data path, on the limit tables
+
+  task automatic load_limit_tables();
+    for (int t = 0; t < 3; t++) begin
+      write_reg(ADDR_TABLE_ADDR, {22'h0, 2'(t), 8'h00});
+      for (int w = 0; w < 256; w++) begin
+        logic [63:0] word;
+        word = t == TABLE_WINDOW ? limit_win_table[w] : t == TABLE_PHASE0 ? limit_phase0_table[w] : limit_phase1_table[w];
+        write_reg(ADDR_TABLE_DATA_LO, word[31:0]);
+        write_reg(ADDR_TABLE_DATA_HI, word[63:32]);
+      end
+    end
+  endtask
+
+  function automatic logic same_limit_settings(int a, int b);
+    return LIMIT_WIN_PAGE[a] == LIMIT_WIN_PAGE[b] && LIMIT_PHASE_PAGE[a] == LIMIT_PHASE_PAGE[b]
+           && LIMIT_FOLD[a] == LIMIT_FOLD[b] && LIMIT_CAL_G[a] == LIMIT_CAL_G[b]
+           && LIMIT_CAL_P[a] == LIMIT_CAL_P[b] && LIMIT_CAL_ENABLE[a] == LIMIT_CAL_ENABLE[b];
+  endfunction
+
+  // Load the coefficients, then settings and ENABLE, while the stream is idle
+  task automatic configure_limit(int c);
+    logic [31:0] value;
+    logic [9:0] g;
+    logic [9:0] p;
+    g = 10'(LIMIT_CAL_G[c]);
+    p = 10'(LIMIT_CAL_P[c]);
+    value = CTRL_ENABLE;
+    value |= LIMIT_CAL_ENABLE[c] != 0 ? CTRL_CAL_ENABLE : 32'h0;
+    value |= LIMIT_WIN_PAGE[c] != 0 ? CTRL_WIN_PAGE : 32'h0;
+    value |= LIMIT_PHASE_PAGE[c] != 0 ? CTRL_PHASE_PAGE : 32'h0;
+    write_reg(ADDR_CAL_P, {22'h0, p});
+    write_reg(ADDR_CAL_G, {22'h0, g});
+    write_reg(ADDR_FOLD, 32'(LIMIT_FOLD[c]));
+    if (!u_check.enabled) begin
+      u_check.begin_enable();
+    end
+    write_reg(ADDR_CTRL, value);
+    u_check.end_enable(1'b1);
+    expect_reg(ADDR_CAL_G, {{22{g[9]}}, g}, $sformatf("CAL_G loaded for limit case %0d", c));
+    expect_reg(ADDR_CAL_P, {{22{p[9]}}, p}, $sformatf("CAL_P loaded for limit case %0d", c));
+  endtask
+
+  task automatic run_limits();
+    int first;
+    int last;
+    string loop_state;
+    power_up(4);
+    progress("loading the limit tables");
+    load_limit_tables();
+    first = 0;
+    while (first < NUM_LIMIT_CASES) begin
+      last = first;
+      while (last + 1 < NUM_LIMIT_CASES && same_limit_settings(first, last + 1)) begin
+        last++;
+      end
+      configure_limit(first);
+      loop_state = LIMIT_CAL_ENABLE[first] != 0 ? "on" : "off";
+      progress($sformatf("limit cases %0d to %0d: window page %0d, phase page %0d, fold %0d, CAL_G %0d, CAL_P %0d, loop %s",
+                         first, last, LIMIT_WIN_PAGE[first], LIMIT_PHASE_PAGE[first], LIMIT_FOLD[first],
+                         LIMIT_CAL_G[first], LIMIT_CAL_P[first], loop_state));
+
+      // Cases with the same settings run back to back
+      for (int c = first; c <= last; c++) begin
+        u_check.announce(LIMIT_BLOCK + c);
+        u_stream.limit_aline(LIMIT_ALINE[c]);
+      end
+      u_stream.idle(1);
+      wait_quiet();
+      expect_reg(ADDR_CAL_G, limit_final[2 * last], $sformatf("CAL_G after limit case %0d", last));
+      expect_reg(ADDR_CAL_P, limit_final[2 * last + 1], $sformatf("CAL_P after limit case %0d", last));
+      first = last + 1;
+    end
+    check_counters("after the limit cases");
   endtask
 
   // resets: each reset alone, both together, in every cycle of a transfer
@@ -992,6 +1162,65 @@ module coypu_demod_tb;
     $display("  %s: %s", label, value[7:0] == word ? "not performed" : "performed once");
   endtask
 
+  // Register-side reset over a read of TABLE_DATA_LO. The next access must get
+  // its own answer, and the read is performed whole or not at all.
+  task automatic read_trial(real offset, int index);
+    logic [63:0] first_word;
+    logic [63:0] second_word;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic done;
+    logic early;
+    int first;
+    string label;
+    string outcome;
+    first = 40 + 2 * (index % 8);
+    first_word = win_table[first];
+    second_word = win_table[first + 1];
+    if (first_word[63:32] == second_word[63:32]) begin
+      fail($sformatf("testbench: window words %0d and %0d have the same high half", first, first + 1));
+    end
+    label = $sformatf("register-side reset %0.1f ns after a read of TABLE_DATA_LO at WORD %0d", offset, first + 1);
+
+    // Latch the high half of the first word, which steps WORD to the second
+    write_reg(ADDR_TABLE_ADDR, {22'h0, 2'(TABLE_WINDOW), 8'(first)});
+    read_and_check(TABLE_WINDOW, first, first_word, "before the reset trial");
+
+    @(posedge reg_clk);
+    fork
+      u_host.transfer(1'b0, ADDR_TABLE_DATA_LO, 32'h0, rdata, done);
+      begin
+        #(reg_period / 2.0 + offset);
+        reset_pulse(1);
+      end
+    join
+    expect_reg(ADDR_ID, ID_VALUE, $sformatf("ID right after a %s", label));
+    if (done) begin
+      check_equal($sformatf("TABLE_DATA_LO across a %s", label), rdata, second_word[31:0]);
+    end
+    expect_reg(ADDR_TABLE_ADDR, {22'h0, 2'(TABLE_WINDOW), 8'(first + 1)}, $sformatf("TABLE_ADDR after a %s", label));
+
+    // The kept high half shows whether the read was performed
+    early = offset < reg_period / 2.0 - 1.0;
+    u_host.read(ADDR_TABLE_DATA_HI, value);
+    if (value !== first_word[63:32] && value !== second_word[63:32]) begin
+      fail($sformatf("TABLE_DATA_HI read 0x%08h after a %s: neither word's high half", value, label));
+    end else if (done && value !== second_word[63:32]) begin
+      fail($sformatf("TABLE_DATA_HI read 0x%08h after a %s: acknowledged but not performed", value, label));
+    end else if (early && value !== first_word[63:32]) begin
+      fail($sformatf("TABLE_DATA_HI read 0x%08h after a %s: performed although the reset came first", value, label));
+    end
+    model_regs[ADDR_TABLE_ADDR] = {22'h0, 2'(TABLE_WINDOW), 8'(first + 2)};
+    if (done) begin
+      outcome = "answered";
+    end else if (value === second_word[63:32]) begin
+      outcome = "performed, not answered";
+    end else begin
+      outcome = "not performed";
+    end
+    $display("  %s: %s", label, outcome);
+  endtask
+
   task automatic run_resets();
     int trial;
     power_up(3);
@@ -1075,11 +1304,53 @@ module coypu_demod_tb;
       expect_reg(ADDR_ERROR, 32'h0, "ERROR after a write to table 3");
     end
 
+    // A request that a register-side reset takes back while the core is in
+    // reset was never performed, so it must not land once the core is out
+    progress("requests dropped by a register-side reset during a core reset");
+    for (int k = 0; k < 2; k++) begin
+      logic [31:0] rdata;
+      logic done;
+      @(negedge clk);
+      rst_n = 1'b0;
+      model_regs.delete();
+      u_check.core_reset();
+      fork
+        u_host.transfer(1'b1, k == 0 ? ADDR_FOLD : ADDR_CAL_G, 32'h0000_00AB, rdata, done);
+        begin
+          #((4.0 + k) * reg_period + 1.3);
+          reg_rst_n = 1'b0;
+          #(3.0 * reg_period);
+          reg_rst_n = 1'b1;
+        end
+      join
+      if (done) begin
+        fail("a write was acknowledged while the core was in reset");
+      end
+      #(2.0 * reg_period);
+      rst_n = 1'b1;
+      expect_reg(ADDR_ID, ID_VALUE, "ID after a request dropped during a core reset");
+      check_written_registers("after a request dropped during a core reset");
+    end
+    clean_aline(2);
+
     // A doubled access would step WORD twice
     progress("sweeping a register-side reset over TABLE_DATA_HI accesses");
     trial = 0;
     for (real offset = 2.2; offset < 9.0 * reg_period; offset += 2.93) begin
       step_trial(offset, trial);
+      trial++;
+    end
+
+    // A granted table read takes several core cycles, so a register-side reset
+    // can take its request back before the answer
+    progress("sweeping a register-side reset over granted table reads");
+    u_check.begin_enable();
+    model_write(ADDR_CTRL, 32'h0);
+    u_check.end_enable(1'b0);
+    wait_idle();
+    trial = 0;
+    for (real offset = 2.2; offset < 9.0 * reg_period; offset += 2.93) begin
+      read_trial(offset, trial);
       trial++;
     end
 
@@ -1208,6 +1479,44 @@ module coypu_demod_tb;
     write_and_expect(ADDR_STATUS, 32'hFFFF_FFFF, STATUS_IDLE, "STATUS");
     write_and_expect(ADDR_ALINE_COUNT, 32'hFFFF_FFFF, 32'h0, "ALINE_COUNT");
     write_and_expect(ADDR_COUNTS, 32'hFFFF_FFFF, 32'h0, "COUNTS");
+
+    // Keep both coefficients through a write to every other address. The
+    // coefficient written last holds the other value, so a write that loads the
+    // wrong coefficient shows in the read back.
+    progress("coefficients kept through writes to other registers");
+    for (int order = 0; order < 2; order++) begin
+      logic [9:0] kept_g;
+      logic [9:0] kept_p;
+      logic [7:0] others[15] = '{ADDR_CTRL, ADDR_FOLD, ADDR_ERROR, ADDR_COUNTS, ADDR_TABLE_ADDR, ADDR_TABLE_DATA_LO,
+                                 ADDR_TABLE_DATA_HI, ADDR_ID, ADDR_STATUS, ADDR_ALINE_COUNT, ADDR_ROLLOFF_CURVE,
+                                 8'h1C, 8'h21, 8'h26, 8'hFC};
+      logic [31:0] values[15] = '{32'h0000_000C, 32'h0000_01A5, 32'h0000_000F, 32'h0000_0001, 32'h0000_0310,
+                                 32'h1234_5678, 32'h9ABC_DEF0, 32'h0000_02C3, 32'h0000_0155, 32'h0000_01FF,
+                                 32'h0000_4000, 32'h0000_02AA, 32'h0000_0133, 32'h0000_03CC, 32'h0000_0111};
+      kept_g = order == 0 ? 10'h154 : 10'h2C3;
+      kept_p = order == 0 ? 10'h0AB : 10'h13C;
+      if (order == 0) begin
+        write_reg(ADDR_CAL_P, {22'h0, kept_p});
+        write_reg(ADDR_CAL_G, {22'h0, kept_g});
+      end else begin
+        write_reg(ADDR_CAL_G, {22'h0, kept_g});
+        write_reg(ADDR_CAL_P, {22'h0, kept_p});
+      end
+      foreach (others[n]) begin
+        write_reg(others[n], values[n]);
+        expect_reg(ADDR_CAL_G, {{22{kept_g[9]}}, kept_g}, $sformatf("CAL_G after a write of 0x%08h to 0x%02h", values[n], others[n]));
+        expect_reg(ADDR_CAL_P, {{22{kept_p[9]}}, kept_p}, $sformatf("CAL_P after a write of 0x%08h to 0x%02h", values[n], others[n]));
+      end
+    end
+    write_reg(ADDR_CTRL, 32'h0);
+    write_reg(ADDR_FOLD, 32'h0);
+    write_reg(ADDR_TABLE_ADDR, 32'h0);
+    write_reg(ADDR_CAL_G, 32'h0);
+    write_reg(ADDR_CAL_P, 32'h0);
+`ifdef ROLLOFF_REVISION
+    write_reg(ADDR_ROLLOFF_CURVE, 32'h0);
+`endif
+    check_reset_values("after the coefficient checks");
 
     // WORD steps after each high-half write and wraps within its field
     progress("table address stepping");
@@ -1378,6 +1687,10 @@ module coypu_demod_tb;
     $readmemh("tests/cases/phase0_table.hex", phase0_table);
     $readmemh("tests/cases/phase1_table.hex", phase1_table);
     $readmemh("tests/cases/cal_final.hex", cal_final);
+    $readmemh("tests/cases/limit_win_table.hex", limit_win_table);
+    $readmemh("tests/cases/limit_phase0_table.hex", limit_phase0_table);
+    $readmemh("tests/cases/limit_phase1_table.hex", limit_phase1_table);
+    $readmemh("tests/cases/limit_final.hex", limit_final);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("part=%d", part));
@@ -1403,6 +1716,7 @@ module coypu_demod_tb;
       "resets":      run_resets();
       "regs":        run_regs();
       "enable":      run_enable();
+      "limits":      run_limits();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

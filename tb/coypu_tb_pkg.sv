@@ -60,6 +60,9 @@ package coypu_tb_pkg;
   localparam int ALINE_CAL        = -2;
   localparam int ALINE_ZERO       = -3;
 
+  // Limit case n is announced as LIMIT_BLOCK + n
+  localparam int LIMIT_BLOCK = 1 << 20;
+
   int errors = 0;
 
   // Report a mismatch and keep counting

@@ -15,6 +15,7 @@ module output_checker
 );
 
 `include "tests/cases/cases.svh"
+`include "tests/cases/limits.svh"
 
   typedef struct {
     longint cycle;
@@ -26,9 +27,11 @@ module output_checker
 
   logic [127:0] expected [NUM_ALINES * 4 * 128];
   logic [127:0] cal_expected [NUM_CAL_BEATS];
+  logic [127:0] limit_expected [NUM_LIMIT_CASES * 128];
 
   initial begin
     $readmemh("tests/cases/expected_out.hex", expected);
+    $readmemh("tests/cases/limit_expected.hex", limit_expected);
     $readmemh("tests/cases/cal_expected.hex", cal_expected);
   end
 
@@ -149,7 +152,9 @@ module output_checker
       entry.block0 = a;
       entry.block1 = -1;
       entry.cal_base = 0;
-      if (a >= 0) begin
+      if (a >= LIMIT_BLOCK) begin
+        entry.block0 = a;
+      end else if (a >= 0) begin
         entry.block0 = 4 * a + current_set;
         if (set_changing && next_set != current_set) begin
           entry.block1 = 4 * a + next_set;
@@ -180,6 +185,9 @@ module output_checker
     end
     if (block == ALINE_ZERO) begin
       return 128'h0;
+    end
+    if (block >= LIMIT_BLOCK) begin
+      return limit_expected[(block - LIMIT_BLOCK) * 128 + j];
     end
     return expected[block * 128 + j];
   endfunction
@@ -232,6 +240,9 @@ module output_checker
     end
     if (entry.block0 == ALINE_ZERO) begin
       return "all-zero A-line";
+    end
+    if (entry.block0 >= LIMIT_BLOCK) begin
+      return $sformatf("limit case %0d", entry.block0 - LIMIT_BLOCK);
     end
     if (entry.block1 >= 0) begin
       return $sformatf("block %0d or %0d", entry.block0, entry.block1);

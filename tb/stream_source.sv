@@ -9,12 +9,15 @@ module stream_source (
 );
 
 `include "tests/cases/cases.svh"
+`include "tests/cases/limits.svh"
 
   logic [95:0] alines [NUM_ALINES * 128];
+  logic [95:0] limit_alines [NUM_LIMIT_ALINES * 128];
   logic [99:0] cal_stream [NUM_CAL_CYCLES];
 
   initial begin
     $readmemh("tests/cases/alines_in.hex", alines);
+    $readmemh("tests/cases/limit_alines_in.hex", limit_alines);
     $readmemh("tests/cases/cal_stream.hex", cal_stream);
     in_valid = 1'b0;
     in_start = 1'b0;
@@ -50,6 +53,13 @@ module stream_source (
       end else begin
         beat(1'b1, j == 0 || starts[j], alines[a * 128 + j]);
       end
+    end
+  endtask
+
+  // Drive A-line a of the limit cases
+  task automatic limit_aline(input int a);
+    for (int j = 0; j < 128; j++) begin
+      beat(1'b1, j == 0, limit_alines[a * 128 + j]);
     end
   endtask
 
