@@ -64,6 +64,10 @@ set core_frozen {}
 # Floorplan: macros, halos and channels
 set macro_halo 40.0
 set row_macro_gap 2.0
+
+# Gap between the backs of a spine pair. Abutted, the two memories' edge
+# Metal2 broke its spacing rule (M2.b) in 2,325 places.
+set spine_gap 2.0
 set channel_min 20.0
 set macro_roles [list \
   window [list $sp_master *u_window*  {}] \
