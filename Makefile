@@ -145,7 +145,7 @@ check-model:
 	git diff --exit-code --stat -- tests/cases
 
 check-function:
-	$(SIGNOFF) -j 8 --only lock,design,bench,mutants --out $(CI_OUT)/function
+	$(SIGNOFF) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 check-layout: $(LAYOUT)/6_final.gds
 	$(SIGNOFF) -j 8 --only placement,macros,grid --out $(CI_OUT)/layout

@@ -58,8 +58,10 @@ set aspect_ratio 2.0
 set core_margin_x 10.08
 set core_margin_y 11.34
 
-# Core width and height in um once the outline is frozen; empty derives them
-set core_frozen {}
+# Core width and height in um, frozen at RTL freeze. The derivation gave them
+# from 2,265,572 um2 of cells entering placement at 58% (run R2, commit
+# 4028b73); empty derives them again.
+set core_frozen {3275.04 1640.52}
 
 # Floorplan: macros, halos and channels
 set macro_halo 40.0

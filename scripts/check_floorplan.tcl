@@ -360,16 +360,17 @@ set window_end [lindex $north_row 0 0]
 set centre_begin [lindex $north_row 0 1]
 set centre_end [lindex $north_row 1 0]
 
-# Find the east spine, where two macros meet back to back
+# Find the east spine, where two macros stand back to back across the gap
 set spine_x -1.0
 set spine_y 0.0
 foreach lower $macros {
   foreach upper $macros {
     lassign [box_um [$lower getBBox]] lx1 ly1 lx2 ly2
     lassign [box_um [$upper getBBox]] ux1 uy1 ux2 uy2
-    if {$lower ne $upper && abs($ly2 - $uy1) < 0.01 && abs($lx1 - $ux1) < 0.01 && $lx1 > $spine_x} {
+    set gap [expr {$uy1 - $ly2}]
+    if {$lower ne $upper && $gap > -0.01 && $gap < $spine_gap + 0.01 && abs($lx1 - $ux1) < 0.01 && $lx1 > $spine_x} {
       set spine_x $lx1
-      set spine_y $ly2
+      set spine_y [expr {($ly2 + $uy1) / 2.0}]
     }
   }
 }
@@ -531,9 +532,10 @@ proc scan_loads {net} {
         continue
       }
       set inst [$iterm getInst]
+      set through_gate [expr {[string match "${::scan_out_port}_gate_*" [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend found $iterm
-      } elseif {[matches_any [[$inst getMaster] getName] $::buffer_cells]} {
+      } elseif {$through_gate || [matches_any [[$inst getMaster] getName] $::buffer_cells]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
