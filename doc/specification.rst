@@ -673,10 +673,10 @@ The floorplan follows the data flow from west to east. The eleven macros line
 the south and north edges and two back-to-back spine pairs on the centre line,
 with their pin edges facing the logic that they serve. They block Metal1 to
 Metal4, and Metal5 runs east to west, so no signal crosses a macro north to
-south. The figures below rest on the requirement's estimate of 1.9 mm² of
-standard cells, and they are estimates until synthesis of the base revision
-replaces them. The floorplan stage derives them from the synthesized netlist
-on every run until the outline is frozen at RTL freeze.
+south. The figures below come from the first synthesis of the base revision
+with synthesis aimed at 88% of the period (run R2 in the run table). The
+outline they give is frozen at RTL freeze and held by ``flow/settings.tcl``
+for both revisions.
 
 Utilization
 -----------
@@ -707,23 +707,25 @@ three channels, and it must be at least 20 µm.
    :widths: 60 40
 
    * - Quantity
-     - Estimate
-   * - Standard cells
-     - 1.900 mm²
+     - Run R2
+   * - Standard cells entering placement (scan twins)
+     - 2.266 mm²
    * - Placeable area at 58%
-     - 3.276 mm²
+     - 3.877 mm² (58.4% used)
    * - Macros
      - 1.050 mm²
    * - Halos
      - 0.319 mm²
-   * - Channels (three of 55.8 µm in the south row, two in the north row)
-     - 0.038 mm²
+   * - Channels
+     - 0.087 mm²
    * - Core
-     - 3060.48 × 1530.90 µm (4.685 mm²)
+     - 3275.04 × 1640.52 µm (5.373 mm²)
    * - Die, with 10.08 µm and 11.34 µm margins
-     - 3080.64 × 1553.58 µm (4.786 mm²)
+     - 3295.20 × 1663.20 µm (5.480 mm²)
 
-The outline is fixed at RTL freeze and stays within the requirement's 7 mm².
+The outline is frozen and stays within the requirement's 7 mm². The two
+memories of each spine pair stand 2 µm apart, since abutted they break the
+kit's Metal2 and well spacing rules.
 The south row holds 2.89 mm of macros and the north row 2.11 mm beside its pin
 window. If the cells grow, the channels and the pin window shrink before any
 macro moves.
@@ -736,7 +738,9 @@ Their edges are placed where the placeable area counted from the west reaches
 each zone's share, and the shares come from the cell area of each zone in the
 final drop, with the roll-off's 8% in the east. About two thirds of the
 placeable area lies west of the lane exchange because two thirds of the cells
-are there. The shares below are the planned estimates.
+are there. The shares below are the plan's. In run R2 the zones measured 13%,
+54%, 13% and 21% of the placeable area, at 62.9%, 62.5%, 61.9% and 45.2%
+placed utilization.
 
 .. list-table::
    :header-rows: 1
@@ -871,8 +875,7 @@ reset pins sit near the core's centre, so the clock tree starts there.
 A room at the east edge, between the halos of the edge rows, is held at a
 maximum placement density of 25% in the base so that the roll-off logic of the
 final drop lands beside the output flops in the same outline. It is sized to
-hold 8% of the cell area at 63% utilization, about 0.24 mm² (205 µm wide) at
-the estimate.
+hold 8% of the cell area at 63% utilization.
 
 Power grid
 ==========

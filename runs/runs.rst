@@ -1,0 +1,25 @@
+Run table
+=========
+
+Each row is one run of the base revision that decided something. WNS, TNS
+and hold are at the slow corner for setup and the fast corner for hold, in
+ns; area is the standard-cell area in mm2. Records of the runs are beside
+this table.
+
+=====  =======  ==============================  ==========  =====  ======  =====  ========  =====  ======  ===============================
+run    commit   stage reached                   WNS         TNS    hold    ovfl   DRC       area   cells   record
+=====  =======  ==============================  ==========  =====  ======  =====  ========  =====  ======  ===============================
+P1     aeb2b6d  placement (first floorplan)     -1.29       -83.3  n/a     n/a    n/a       1.92   128k    trial_placement.rst
+P3     aeb2b6d  placement (pins, second list)   -0.57       -26.1  n/a     n/a    n/a       1.92   128k    trial_placement.rst
+P5     aeb2b6d  placement (capture flops)       -0.02       -0.03  n/a     n/a    n/a       1.92   128k    trial_placement.rst
+P6     a168a19  placement (aim 88%)             +0.08       0.00   n/a     n/a    n/a       2.01   135k    trial_placement.rst
+R1     (none)   detailed routing, GDS           n/a         n/a    n/a     0      1,448     1.92   128k    first_signoff.rst
+R2     4028b73  GDS, flow's extraction          +0.279      0.00   +0.082  0      0         2.01   135k    first_signoff.rst
+S1     7f0a99f  whole sign-off                  +0.180      0.00   +0.081  0      0 / 2,587 2.38   151k    first_signoff.rst
+=====  =======  ==============================  ==========  =====  ======  =====  ========  =====  ======  ===============================
+
+In S1 the DRC column gives router markers and then the kit deck's markers;
+its area and cells are as placed and routed (sign-off's ``cell_area_um2`` and
+``placed_cells``, fill left out). R1 ran on the first netlist before the grid
+and row fixes, with the stage scripts not yet committed; its area is the
+synthesized figure.
