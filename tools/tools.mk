@@ -22,3 +22,10 @@ EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(THREADS) E
 PNR     := laypnr -exit
 # The clock tree stage gets the router's own skew bound from a hook
 PNR_CTS  = CTS_HOOK_TCL=tools/cts_hook.tcl $(PNR)
+
+# The routed netlist: scan flops stitched, clock tree and repair buffers in,
+# fill left out. It is proved against the synthesized netlist, which is
+# proved against the RTL in the same run.
+EQUIVALENCE_ROUTED_SCRIPT := tools/eqcheck_routed.sh
+EQUIVALENCE_ROUTED = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(THREADS) EQCHECK_BUDGET_S=$(EQUIVALENCE_BUDGET_S) \
+	$(EQUIVALENCE_ROUTED_SCRIPT) $(DESIGN) $(RTL_LIST) $(NETLIST) $(SYNTH_DIR)/stages $(LAYOUT)/6_final.v $(EQ_ROUTED_DIR) $(SLOW_LIBS)
