@@ -137,7 +137,7 @@ include tools/checks.mk
 .PHONY: check check-model check-function check-layout
 CI_OUT := build/signoff/ci
 
-check: check-model check-function gds check-floorplan early check-layout eqcheck
+check: check-model check-function gds check-floorplan early check-layout eqcheck eqcheck-routed
 
 check-model:
 	python3 model/test_model.py
@@ -155,4 +155,42 @@ check-layout: $(LAYOUT)/6_final.gds
 .PHONY: signoff
 signoff: gds picture check-floorplan
 	$(SIGNOFF) -j 8
-	$(MAKE) xcheck scan-routed
+	$(MAKE) xcheck scan-routed flat-timing check-clocks
+# Flat timing of the routed netlist against sign-off's figures
+# Needs a whole sign-off run of the same layout first (its report.json and
+# parasitics/CORNER.spef); a missing or stale input fails the target.
+SIGNOFF_DIR       := build/signoff/$(DESIGN)
+FLAT_DIR          := build/flat_timing
+FLAT_RUNS         := func_slow func_fast shift_slow shift_fast
+FLAT_TOLERANCE_NS := 0.020
+TIMER_THREADS     := 4
+
+.PHONY: flat-timing check-clocks eqcheck-routed
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+flat-timing-%: $(LAYOUT)/6_final.def scripts/flat_timing.tcl
+	mkdir -p $(FLAT_DIR)
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_TOLERANCE_NS=$(FLAT_TOLERANCE_NS) FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) FLAT_THREADS=$(TIMER_THREADS) \
+	  $(OPENROAD) -threads $(TIMER_THREADS) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$*.log
+
+# Clock targets of the routed layout that sign-off does not measure
+# The flow's own extraction is read unless CLOCKS_SPEF names another file
+# (sign-off's parasitics/slow_1p08V_125C.spef, say). Bounds may be set on the
+# command line: CLOCKS_SKEW_MAX, CLOCKS_INSERTION_MAX (none by default),
+# CLOCKS_LEAD_MIN, CLOCKS_LEAD_MAX, CLOCKS_PORT_SHARE, CLOCKS_FANOUT_MAX.
+CLOCKS_DIR := build/clocks
+
+check-clocks: check-clocks-slow check-clocks-fast
+
+check-clocks-%: $(LAYOUT)/6_final.def scripts/check_clocks.tcl
+	mkdir -p $(CLOCKS_DIR)
+	CLOCKS_CORNER=$* CLOCKS_THREADS=$(TIMER_THREADS) $(OPENROAD) -threads $(TIMER_THREADS) scripts/check_clocks.tcl 2>&1 | tee $(CLOCKS_DIR)/$*.log
+
+# Equivalence of the routed netlist with the RTL
+EQ_ROUTED_DIR := $(BUILD)/equivalence_routed
+
+eqcheck-routed: $(LAYOUT)/6_final.def $(NETLIST)
+	mkdir -p $(EQ_ROUTED_DIR)
+	$(EQUIVALENCE_ROUTED) 2>&1 | tee $(EQ_ROUTED_DIR)/run.log
