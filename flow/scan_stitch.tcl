@@ -109,6 +109,8 @@ proc prune {inst} {
 # chains end on datapath flops without reset, whose unknown state would
 # otherwise reach scan_out after a functional reset.
 set gate_master [$db findMaster $scan_out_gate]
+set buffer_master [$db findMaster $scan_out_buffer]
+set core_box [$block getCoreArea]
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 for {set k 0} {$k < $scan_chains} {incr k} {
   set chain [lindex $chains $k]
@@ -137,12 +139,24 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   }
 
   set gate [odb::dbInst_create $block $gate_master "${scan_out_port}_gate_$k"]
+  set gated_net [odb::dbNet_create $block "${scan_out_port}_gated_$k"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $enable_net
-  [$gate findITerm X] connect $out_net
+  [$gate findITerm X] connect $gated_net
   lassign [[lindex $chain end] getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+
+  # Buffer the port at its edge here, because buffer_ports skips an output
+  # that case analysis holds constant, as scan_en does to this one in func
+  set buffer [odb::dbInst_create $block $buffer_master "${scan_out_port}_buffer_$k"]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm X] connect $out_net
+  set port_box [$port getBBox]
+  $buffer setLocation \
+    [expr {min(max([$port_box xMin], [$core_box xMin]), [$core_box xMax] - [$buffer_master getWidth])}] \
+    [expr {min(max([$port_box yMin], [$core_box yMin]), [$core_box yMax] - [$buffer_master getHeight])}]
+  $buffer setPlacementStatus PLACED
   puts [format "scan stitch: chain %2d on %-7s %5d flops, ends on %s" $k [dict get $domain [lindex $chain 0]] \
     [llength $chain] [plain_name [[lindex $chain end] getName]]]
 }

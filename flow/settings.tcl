@@ -163,6 +163,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_band_height 40.0
 set scan_out_gate sg13g2_and2_1
+set scan_out_buffer sg13g2_buf_1
 
 # Floorplan check
 set outline_tolerance 0.02
