@@ -68,7 +68,7 @@ LAYOUT      := $(BUILD)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 CTS_COMMON  := $(FLOW_COMMON) flow/corners.tcl
 
-.PHONY: floorplan place cts route finish gds picture check-floorplan early
+.PHONY: floorplan place cts route finish gds picture views check-floorplan early
 
 $(LAYOUT)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(FUNC_SDC)
 	mkdir -p $(LAYOUT)/logs
@@ -111,6 +111,20 @@ $(LAYOUT)/4_place.png: $(LAYOUT)/4_place.odb scripts/layout_image.tcl
 $(LAYOUT)/6_final.png: scripts/layout_picture.py $(LAYOUT)/6_final.gds
 	$(PYTHON_EXE) scripts/layout_picture.py $(LAYOUT)/6_final.gds --layers $(KIT_TECH)/sg13g2.lyp --width 1600 --out $@
 
+# Timing models for the parent, one session for each mode and corner, and
+# their check against the abstract. The GDS, LEF, netlist and SPEF of the
+# hand-off are the finish stage's.
+VIEW_DIR   := $(LAYOUT)/views
+VIEW_LIBS  := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_HELD  := --held 'func=scan_en,test_mode,scan_out*' --held 'shift=scan_en,test_mode,rst_n,reg_rst_n'
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: flow/views.tcl $(FLOW_COMMON) $(LAYOUT)/6_final.def $(FUNC_SDC) $(SHIFT_SDC)
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(PNR) -log $(LAYOUT)/logs/views_$*.log flow/views.tcl
+
+views: $(VIEW_LIBS) scripts/check_views.py
+	python3 scripts/check_views.py $(LAYOUT)/6_final.lef $(VIEW_LIBS) $(VIEW_HELD)
+
 floorplan: $(LAYOUT)/3_pdn.odb
 place: $(LAYOUT)/4_place.odb $(LAYOUT)/4_place.png
 cts: $(LAYOUT)/4_cts.odb
@@ -137,7 +151,7 @@ include tools/checks.mk
 .PHONY: check check-model check-function check-layout
 CI_OUT := build/signoff/ci
 
-check: check-model check-function gds check-floorplan early check-layout eqcheck eqcheck-routed
+check: check-model check-function gds views check-floorplan early check-layout eqcheck eqcheck-routed
 
 check-model:
 	python3 model/test_model.py
@@ -153,7 +167,7 @@ check-layout: $(LAYOUT)/6_final.gds
 # Sign-off: every level from a clean checkout to GDS, the command, and the
 # project's own checks of what it does not measure
 .PHONY: signoff
-signoff: gds picture check-floorplan
+signoff: gds picture views check-floorplan
 	$(SIGNOFF) -j 8
 	$(MAKE) xcheck scan-routed flat-timing check-clocks
 # Flat timing of the routed netlist against sign-off's figures

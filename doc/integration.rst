@@ -12,30 +12,52 @@ the floorplan and power grid in the *Coypu-DEMOD Specification*.
 Views
 =====
 
-Each revision is handed over with the views below. The LEF abstracts of the
-two revisions are identical in size, pins and blockages.
+Each revision is handed over with the views below, which ``make views``
+writes after the finish stage and checks against the abstract. The LEF
+abstracts of the two revisions are identical in size, pins and blockages.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 25 35 40
 
    * - View
+     - File
      - Contents
    * - GDS
+     - ``6_final.gds``
      - Layout of the block with the SRAM macros merged
    * - LEF
+     - ``6_final.lef``
      - Abstract with outline, pins on Metal2 and Metal3, supply pins on
        TopMetal1, and obstructions up to TopMetal1
    * - Liberty
-     - Timing model of the block's ports
+     - ``views/coypu_demod_MODE_CORNER.lib``
+     - Timing model of the ports for func and shift at the slow
+       (1.08 V, 125 °C) and fast (1.32 V, -40 °C) corners
    * - Netlist
-     - Gate-level Verilog after scan stitching and routing
+     - ``6_final.v``
+     - Gate-level Verilog after scan stitching and routing, without fill
    * - SPEF
-     - Extracted parasitics of the routed block
+     - ``6_final.spef``
+     - Extracted parasitics of the routed block, one extraction for both
+       corners
    * - SDC
-     - Constraints for the func and shift modes
+     - ``views/coypu_demod_MODE.sdc``
+     - The block's constraints for func and shift with every budget
+       resolved, without port drivers and loads
    * - Sign-off configuration
+     - ``signoff/coypu_demod.toml``
      - The block's sign-off setup with its limits
+
+Each timing model is written with one corner loaded, so the fast model
+carries the fast clock-to-output (1.31 ns against 3.05 ns slow on
+``out_start``) and a hold check at your level sees the block's real minimum.
+The models are built without port drivers and loads, because their arcs are
+tables over your input slew and output load. Note that they leave out the
+block's path exceptions with ``-through`` or ``-to``, which are the bounds of
+the two bridge crossings, so they can be tighter than the block itself but
+never looser. In func mode ``scan_en`` and ``test_mode`` are held at 0, so
+``scan_out`` is a constant 0 there and has no arc.
 
 Pins
 ====
