@@ -238,3 +238,18 @@ proc pending_lists {check} {
   }
   return 0
 }
+
+# Signal nets with a driver and a load but no wire
+proc unwired_nets {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}

@@ -9,6 +9,13 @@ set ::clock_tree_built 1
 read_stage [stage_input 5_4_eco]
 check_placement
 
+# Stop on a signal net that routing left without wires
+set unwired [unwired_nets [ord::get_db_block]]
+if {[llength $unwired] > 0} {
+  error "finish: [llength $unwired] nets without wires: [lrange $unwired 0 9]"
+}
+puts "finish: every signal net with two pins or more has wires"
+
 # Write the database, DEF, netlist and abstract. Extraction drops the
 # router's patches, so these are written before it.
 write_db [file join $build_dir 6_final.odb]
