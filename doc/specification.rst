@@ -666,6 +666,11 @@ start and frame delay chains) stays on the free clock, as do the SRAM clock
 pins, which use their enables instead. Synthesis infers gates for register
 banks with enables.
 
+``make check-gating`` checks the gates with a monitor on each of them during
+testbench runs. It fails on a gated clock edge while the block holds no A-line
+and no table read is pending, and it must catch copies of the RTL in which one
+gate is held open.
+
 Floorplan
 =========
 
