@@ -71,3 +71,69 @@ scan-shift-%: scan-chains-% $(SCAN_BENCH)
 scan-placed: scan-shift-$(PLACED_STAGE)
 
 scan-routed: scan-shift-$(ROUTED_STAGE)
+
+# Gated clocks stopped while the block is idle, on the RTL and on mutants
+# The bench runs unchanged under a top of its own that watches every gate.
+# A mutant counts as caught only when the monitor names the gate of its
+# patch, so a build error or a crash is never taken for a catch.
+GATING_DIR        := build/gating
+GATING_TOP        := clock_gating_tb
+GATING_FILES      := tests/clock_gating/clock_gating_pkg.sv tests/clock_gating/gated_clock_monitor.sv \
+                     tests/clock_gating/clock_gating_tb.sv
+GATING_BENCH       = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+GATING_RUNS       := test=gaps,part=1 test=tables test=resets test=regs
+GATING_MUTANT_RUN := test=tables
+GATING_MUTANTS    := $(sort $(wildcard tests/clock_gating/mutants/*.patch))
+GATING_SIMULATE    = $(SIMULATE) --build-threads 4 $(1) $(GATING_BENCH) $(GATING_FILES) -I. --top $(GATING_TOP) $(2)
+
+.PHONY: check-gating
+
+check-gating: $(RTL_LIST) $(RTL_FILES) design.json $(GATING_FILES) $(GATING_MUTANTS)
+	rm -rf $(GATING_DIR)
+	mkdir -p $(GATING_DIR)
+	@failed=0; \
+	test -n "$(GATING_BENCH)" || { echo "check-gating: design.json lists no bench files"; failed=1; }; \
+	test -n "$(GATING_MUTANTS)" || { echo "check-gating: no mutant patches"; failed=1; }; \
+	for run in $(GATING_RUNS); do \
+	  log=$(GATING_DIR)/clean_$$run.log; \
+	  plusargs="+$${run//,/ +}"; \
+	  echo "check-gating: clean RTL, $$plusargs"; \
+	  $(call GATING_SIMULATE,$(RTL_FILES),$$plusargs) > $$log 2>&1 || true; \
+	  if grep -q '^BENCH PASS' $$log && grep -q '^CLOCK GATING PASS' $$log && ! grep -q '^CLOCK GATING FAIL' $$log; then \
+	    grep '^CLOCK GATING PASS' $$log; \
+	  else \
+	    grep -E '^(ERROR|BENCH FAIL|CLOCK GATING FAIL)' $$log | head -5; \
+	    echo "check-gating: clean RTL failed $$plusargs, see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	run=$(GATING_MUTANT_RUN); \
+	plusargs="+$${run//,/ +}"; \
+	for patch in $(GATING_MUTANTS); do \
+	  name=$$(basename $$patch .patch); \
+	  copy=$(GATING_DIR)/$$name; \
+	  log=$$copy/$$run.log; \
+	  gate=$$(sed -n 's/^Gate: //p' $$patch); \
+	  echo "check-gating: $$name, $$plusargs, expecting $$gate"; \
+	  mkdir -p $$copy; \
+	  cp -r rtl $$copy/; \
+	  if [ -z "$$gate" ] || ! patch -s -p1 -d $$copy < $$patch; then \
+	    echo "check-gating: $$patch names no gate or does not apply"; \
+	    failed=1; \
+	    continue; \
+	  fi; \
+	  rtl=$$(sed -e 's/#.*//' -e "s|^rtl/|$$copy/rtl/|" $(RTL_LIST)); \
+	  $(call GATING_SIMULATE,$$rtl,$$plusargs) > $$log 2>&1 || true; \
+	  caught=$$(grep '^CLOCK GATING FAIL at ' $$log || true); \
+	  if [ -n "$$caught" ]; then echo "$$caught"; fi; \
+	  if [ -z "$$caught" ] || grep -vF ".$$gate pulsed" <<< "$$caught" | grep -q .; then \
+	    echo "check-gating: $$name not caught at $$gate alone, see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then \
+	  echo "CHECK-GATING PASS: $(words $(GATING_RUNS)) clean runs, $(words $(GATING_MUTANTS)) mutants caught"; \
+	else \
+	  echo "CHECK-GATING FAIL"; \
+	  exit 1; \
+	fi
