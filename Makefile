@@ -46,7 +46,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 # Synthesis
 synth: $(NETLIST)
@@ -59,7 +59,7 @@ $(NETLIST): $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) scripts/unit_ar
 	cat $(SYNTH_DIR)/summary.txt $(SYNTH_DIR)/unit_area.txt
 
 # Equivalence of the netlist with the RTL
-eqcheck: $(NETLIST)
+equivalence: $(NETLIST)
 	mkdir -p $(EQ_DIR)
 	$(EQUIVALENCE) 2>&1 | tee $(EQ_DIR)/run.log
 
@@ -151,7 +151,7 @@ include tools/checks.mk
 .PHONY: check check-model check-function check-layout
 CI_OUT := build/signoff/ci
 
-check: check-model check-function gds views check-floorplan early check-layout eqcheck eqcheck-routed
+check: check-model check-function check-gating gds views check-floorplan early check-layout equivalence equivalence-routed
 
 check-model:
 	python3 model/test_model.py
@@ -169,7 +169,7 @@ check-layout: $(LAYOUT)/6_final.gds
 .PHONY: signoff
 signoff: gds picture views check-floorplan
 	$(SIGNOFF) -j 8
-	$(MAKE) xcheck scan-routed flat-timing check-clocks
+	$(MAKE) xcheck scan-routed check-gating flat-timing check-clocks
 # Flat timing of the routed netlist against sign-off's figures
 # Needs a whole sign-off run of the same layout first (its report.json and
 # parasitics/CORNER.spef); a missing or stale input fails the target.
@@ -179,7 +179,7 @@ FLAT_RUNS         := func_slow func_fast shift_slow shift_fast
 FLAT_TOLERANCE_NS := 0.020
 TIMER_THREADS     := 4
 
-.PHONY: flat-timing check-clocks eqcheck-routed
+.PHONY: flat-timing check-clocks equivalence-routed
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 
@@ -205,6 +205,6 @@ check-clocks-%: $(LAYOUT)/6_final.def scripts/check_clocks.tcl
 # Equivalence of the routed netlist with the RTL
 EQ_ROUTED_DIR := $(BUILD)/equivalence_routed
 
-eqcheck-routed: $(LAYOUT)/6_final.def $(NETLIST)
+equivalence-routed: $(LAYOUT)/6_final.def $(NETLIST)
 	mkdir -p $(EQ_ROUTED_DIR)
 	$(EQUIVALENCE_ROUTED) 2>&1 | tee $(EQ_ROUTED_DIR)/run.log
