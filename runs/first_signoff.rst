@@ -89,5 +89,5 @@ Fixes that followed
 * A 2 um gap between the backs of each spine pair (commit 6043e0c).
 * ``[decks] extra_rules = false``, as a release of over 10,000 cells runs.
 
-A second whole run has not been made, so none of these fixes is confirmed by
-sign-off yet. Each miss stands in ``signoff/pending`` until then.
+The second whole run, S3, confirmed all four and passed. It is recorded in
+``second_signoff.rst``.

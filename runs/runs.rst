@@ -16,10 +16,15 @@ P6     a168a19  placement (aim 88%)             +0.08       0.00   n/a     n/a  
 R1     (none)   detailed routing, GDS           n/a         n/a    n/a     0      1,448     1.92   128k    first_signoff.rst
 R2     4028b73  GDS, flow's extraction          +0.279      0.00   +0.082  0      0         2.01   135k    first_signoff.rst
 S1     7f0a99f  whole sign-off                  +0.180      0.00   +0.081  0      0 / 2,587 2.38   151k    first_signoff.rst
+S2     f5285c3  whole sign-off, stopped at 20'  +0.251      0.00   +0.096  0      n/a       n/a    n/a      second_signoff.rst
+R3     4462828  GDS, flow's extraction          +0.253      0.00   +0.110  0      0         2.41   152k    second_signoff.rst
+S3     7df7c8f  whole sign-off, SIGNOFF PASS    +0.348      0.00   +0.121  0      0 / 0     2.41   152k    second_signoff.rst
 =====  =======  ==============================  ==========  =====  ======  =====  ========  =====  ======  ===============================
 
-In S1 the DRC column gives router markers and then the kit deck's markers;
+In S1 and S3 the DRC column gives router markers and then the kit deck's markers;
 its area and cells are as placed and routed (sign-off's ``cell_area_um2`` and
 ``placed_cells``, fill left out). R1 ran on the first netlist before the grid
 and row fixes, with the stage scripts not yet committed; its area is the
 synthesized figure.
+S2 was stopped once it had shown the scan outputs' missing buffers, and its
+slack is the flow's. S3 ran on the layout of R3, whose inputs it shares.
