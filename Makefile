@@ -8,6 +8,7 @@ THREADS   := 8
 
 # Kit views at the slow corner
 PDK_ROOT  ?= /opt/pdk
+export PDK_ROOT
 KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF  := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF  := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -18,6 +19,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # Layout views: the platform's technology and cell LEF, which sign-off also
 # reads, and the kit's for the memories
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
              $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
              $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
