@@ -115,6 +115,13 @@ your TopMetal2 crosses its TopMetal1 pins. The drop in your grid up to those
 points adds to it, so your budget for the chip's grid is the chip's total limit
 less the block's 2%.
 
+Fill and density
+================
+
+The block holds filler cells in its rows but no metal or active fill, and its
+sign-off did not check density. Fill the block's area with the chip's own fill
+step, keeping out of its routing, and check density at the chip level.
+
 Power-up
 ========
 
