@@ -107,3 +107,12 @@ What is left unchecked
   the two following counters before the next window, and lane 1's own start
   output is never read, so it is equivalent at every port and register.
 * The SRAM macros are black boxes to DRC and LVS, as the kit ships them.
+
+Reproducibility and CI
+----------------------
+
+CI (``make check``) ran on a clean clone of commit da16c10 with an empty home
+folder and passed in 24.8 minutes, including the clock-gating check, the
+timing views and the routed equivalence. Its flow rebuilt the routed DEF
+byte for byte: the SHA-256 of its ``6_final.def`` begins f03856cb, the same
+as the DEF that S3 signed off.
