@@ -4,6 +4,7 @@ DESIGN    ?= coypu_demod
 RTL_LIST  ?= rtl/files_base.f
 RTL_FILES ?= $(shell sed -e 's/#.*//' $(RTL_LIST) 2>/dev/null)
 BUILD     ?= build/$(DESIGN)
+DESIGN_JSON ?= design.json
 NETLIST   ?= $(BUILD)/synth/$(DESIGN).v
 PDK_ROOT  ?= /opt/pdk
 KIT       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -16,9 +17,9 @@ SIMULATE     := poppy sim -f tools/sim_kit.f --threads 4
 # Netlist of a layout, written by the router from its DEF
 WRITE_NETLIST = LAYOUT_DEF=$(1) LAYOUT_NETLIST=$(2) laypnr -exit scripts/write_netlist.tcl
 
-XCHECK_DIR   := build/xcheck
+XCHECK_DIR   := $(BUILD)/xcheck
 XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
-SCAN_DIR     := build/scan
+SCAN_DIR     := $(BUILD)/scan
 SCAN_BENCH   := tests/scan/scan_shift_tb.sv
 SCAN_CELLS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                 $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)
@@ -76,11 +77,11 @@ scan-routed: scan-shift-$(ROUTED_STAGE)
 # The bench runs unchanged under a top of its own that watches every gate.
 # A mutant counts as caught only when the monitor names the gate of its
 # patch, so a build error or a crash is never taken for a catch.
-GATING_DIR        := build/gating
+GATING_DIR        := $(BUILD)/gating
 GATING_TOP        := clock_gating_tb
 GATING_FILES      := tests/clock_gating/clock_gating_pkg.sv tests/clock_gating/gated_clock_monitor.sv \
                      tests/clock_gating/clock_gating_tb.sv
-GATING_BENCH       = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+GATING_BENCH       = $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["files"])')
 GATING_RUNS       := test=gaps,part=1 test=tables test=resets test=regs
 GATING_MUTANT_RUN := test=tables
 GATING_MUTANTS    := $(sort $(wildcard tests/clock_gating/mutants/*.patch))
@@ -88,11 +89,11 @@ GATING_SIMULATE    = $(SIMULATE) --build-threads 4 $(1) $(GATING_BENCH) $(GATING
 
 .PHONY: check-gating
 
-check-gating: $(RTL_LIST) $(RTL_FILES) design.json $(GATING_FILES) $(GATING_MUTANTS)
+check-gating: $(RTL_LIST) $(RTL_FILES) $(DESIGN_JSON) $(GATING_FILES) $(GATING_MUTANTS)
 	rm -rf $(GATING_DIR)
 	mkdir -p $(GATING_DIR)
 	@failed=0; \
-	test -n "$(GATING_BENCH)" || { echo "check-gating: design.json lists no bench files"; failed=1; }; \
+	test -n "$(GATING_BENCH)" || { echo "check-gating: $(DESIGN_JSON) lists no bench files"; failed=1; }; \
 	test -n "$(GATING_MUTANTS)" || { echo "check-gating: no mutant patches"; failed=1; }; \
 	for run in $(GATING_RUNS); do \
 	  log=$(GATING_DIR)/clean_$$run.log; \
