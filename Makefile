@@ -1,7 +1,14 @@
 # Coypu-DEMOD build
 
 DESIGN    := coypu_demod
-RTL_LIST  := rtl/files_base.f
+
+# Revision: base, or rolloff for the final drop. Each has its own file list,
+# sign-off configuration, bench description and build folder.
+REVISION  ?= base
+CONFIG    := $(if $(filter base,$(REVISION)),$(DESIGN),$(DESIGN)_$(REVISION))
+RTL_LIST  := rtl/files_$(REVISION).f
+DESIGN_JSON := $(if $(filter base,$(REVISION)),design.json,design_$(REVISION).json)
+export FLOW_REVISION := $(REVISION)
 FUNC_SDC  := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 THREADS   := 8
@@ -33,10 +40,10 @@ SRAM_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_ed
 PYTHON_EXE ?= /opt/eda/bin/python
 OPENROAD   := openroad -exit -no_init
 PICTURE    := QT_QPA_PLATFORM=offscreen $(OPENROAD)
-SIGNOFF    := signoff run signoff/$(DESIGN).toml
+SIGNOFF    := signoff run signoff/$(CONFIG).toml
 
 # Build folders
-BUILD     := build/$(DESIGN)
+BUILD     := build/$(CONFIG)
 SYNTH_DIR := $(BUILD)/synth
 NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
 EQ_DIR    := $(BUILD)/equivalence
@@ -151,7 +158,7 @@ include tools/checks.mk
 # and equivalence. The flow stops on a router violation or negative slack
 # that signoff/pending does not list.
 .PHONY: check check-model check-function check-layout
-CI_OUT := build/signoff/ci
+CI_OUT := build/signoff/ci_$(CONFIG)
 
 check: check-model check-function check-gating gds views check-floorplan early check-layout equivalence equivalence-routed
 
@@ -166,6 +173,13 @@ check-function:
 check-layout: $(LAYOUT)/6_final.gds
 	$(SIGNOFF) -j 8 --only placement,macros,grid --out $(CI_OUT)/layout
 
+# The final drop's outline, pin order and macros against the base's
+.PHONY: check-revisions
+check-revisions: scripts/compare_revisions.py
+	$(MAKE) REVISION=base gds
+	$(MAKE) REVISION=rolloff gds
+	python3 scripts/compare_revisions.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
+
 # Sign-off: every level from a clean checkout to GDS, the command, and the
 # project's own checks of what it does not measure
 .PHONY: signoff
@@ -175,8 +189,8 @@ signoff: gds picture views check-floorplan
 # Flat timing of the routed netlist against sign-off's figures
 # Needs a whole sign-off run of the same layout first (its report.json and
 # parasitics/CORNER.spef); a missing or stale input fails the target.
-SIGNOFF_DIR       := build/signoff/$(DESIGN)
-FLAT_DIR          := build/flat_timing
+SIGNOFF_DIR       := build/signoff/$(CONFIG)
+FLAT_DIR          := $(BUILD)/flat_timing
 FLAT_RUNS         := func_slow func_fast shift_slow shift_fast
 FLAT_TOLERANCE_NS := 0.020
 TIMER_THREADS     := 4
@@ -196,7 +210,7 @@ flat-timing-%: $(LAYOUT)/6_final.def scripts/flat_timing.tcl
 # (sign-off's parasitics/slow_1p08V_125C.spef, say). Bounds may be set on the
 # command line: CLOCKS_SKEW_MAX, CLOCKS_INSERTION_MAX (none by default),
 # CLOCKS_LEAD_MIN, CLOCKS_LEAD_MAX, CLOCKS_PORT_SHARE, CLOCKS_FANOUT_MAX.
-CLOCKS_DIR := build/clocks
+CLOCKS_DIR := $(BUILD)/clocks
 
 check-clocks: check-clocks-slow check-clocks-fast
 

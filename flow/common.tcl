@@ -232,7 +232,7 @@ proc pending_lists {check} {
   close $handle
   foreach line [split $text \n] {
     set key [lindex [split [string trim $line]] 0]
-    if {[string match "$::design:$check*" $key]} {
+    if {[string match "$::config_name:$check*" $key]} {
       return 1
     }
   }

@@ -54,6 +54,20 @@ foreach zone $zones {
   set cell_area [expr {$cell_area + $zone_area($zone)}]
 }
 puts [format "floorplan: standard cells %.0f um2 with scan flops" $cell_area]
+foreach zone $zones {
+  puts [format "floorplan: netlist zone %-8s %.6f um2" $zone $zone_area($zone)]
+}
+
+# Size everything below from the base's netlist, so that both revisions get
+# the same macros, zones and pins in the frozen outline
+if {$floorplan_zone_areas ne {}} {
+  set cell_area 0.0
+  foreach zone $zones {
+    set zone_area($zone) [dict get $floorplan_zone_areas $zone]
+    set cell_area [expr {$cell_area + $zone_area($zone)}]
+  }
+  puts [format "floorplan: sized from the base's %.0f um2 of standard cells" $cell_area]
+}
 
 # Find the macros by master and instance name
 set macros {}
@@ -286,9 +300,11 @@ foreach channel $channels {
 # Hold the base's cells thin where the roll-off will go, clear of the rows that
 # take the edge memories' capture flops (one more for the cut at the halo)
 set capture_depth [expr {($capture_rows + 1) * $row_height}]
-create_blockage -max_density $rolloff_max_density -region [list \
-  [expr {$core_margin_x + $core_width - $rolloff_width}] [expr {$core_margin_y + $band_bottom + $capture_depth}] \
-  [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $band_top - $capture_depth}]]
+if {$rolloff_max_density ne {}} {
+  create_blockage -max_density $rolloff_max_density -region [list \
+    [expr {$core_margin_x + $core_width - $rolloff_width}] [expr {$core_margin_y + $band_bottom + $capture_depth}] \
+    [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $band_top - $capture_depth}]]
+}
 puts [format "floorplan: roll-off room %.1f um wide, %.0f um2" $rolloff_width \
   [expr {$rolloff_width * ($band_top - $band_bottom)}]]
 

@@ -1,12 +1,22 @@
 # Layout settings
 
-# Design and inputs
+# Design and revision: the base, or the final drop with roll-off (rolloff)
 set design coypu_demod
+set revision base
+if {[info exists ::env(FLOW_REVISION)]} {
+  set revision $::env(FLOW_REVISION)
+}
+if {$revision ni {base rolloff}} {
+  error "settings: unknown revision $revision"
+}
+set config_name [expr {$revision eq "base" ? $design : "${design}_$revision"}]
+
+# Inputs
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
-set build_dir [file join $flow_root build $design]
+set build_dir [file join $flow_root build $config_name]
 set netlist [file join $build_dir synth $design.v]
 set sdc_file [file join $flow_root constraints ${design}_func.sdc]
-set limits_file [file join $flow_root signoff $design.limits.toml]
+set limits_file [file join $flow_root signoff $config_name.limits.toml]
 
 # Point a trial run at other inputs and another folder
 if {[info exists ::env(FLOW_NETLIST)]} {
@@ -50,7 +60,7 @@ set filler_cells {sg13g2_fill_* sg13g2_decap_*}
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
-set utilization_target 0.58
+set utilization_target [dict get {base 0.58 rolloff 0.63} $revision]
 set utilization_tolerance 0.01
 set aspect_ratio 2.0
 
@@ -62,6 +72,16 @@ set core_margin_y 11.34
 # from 2,265,572 um2 of cells entering placement at 58% (run R2, commit
 # 4028b73); empty derives them again.
 set core_frozen {3275.04 1640.52}
+
+# Standard-cell area by zone of the base's signed-off netlist (run S3), scan
+# flops counted, which sizes the roll-off room, the zones and the spines in
+# both revisions; empty takes it from the netlist in hand
+set floorplan_zone_areas {
+  west     323556.5088
+  lanes    1299032.3808
+  exchange 321114.3264
+  east     321869.1168
+}
 
 # Floorplan: macros, halos and channels
 set macro_halo 40.0
@@ -100,7 +120,7 @@ set zone_default west
 # Floorplan: roll-off room at the east edge
 set rolloff_share 0.08
 set rolloff_utilization 0.63
-set rolloff_max_density 25
+set rolloff_max_density [dict get {base 25 rolloff {}} $revision]
 
 # Floorplan: tracks on the cells' grid
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -18,7 +18,7 @@ proc fail {message} {
 set mode [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER slow]
 set tolerance [setting FLAT_TOLERANCE_NS 0.020]
-set signoff_dir [setting FLAT_SIGNOFF_DIR [file join $flow_root build signoff $design]]
+set signoff_dir [setting FLAT_SIGNOFF_DIR [file join $flow_root build signoff $config_name]]
 set netlist_file [setting FLAT_NETLIST [file join $build_dir 6_final.v]]
 set def_file [setting FLAT_DEF [file join $build_dir 6_final.def]]
 set report_file [setting FLAT_REPORT [file join $signoff_dir report.json]]
