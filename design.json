@@ -1,6 +1,7 @@
 {
  "top": "coypu_demod",
  "files": [
+  "rtl/revision_base.sv",
   "rtl/sync_2ff.sv",
   "rtl/reset_sync.sv",
   "rtl/clock_gate.sv",

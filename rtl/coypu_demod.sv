@@ -1,6 +1,8 @@
 // Coypu-DEMOD comb demodulator
 
-module coypu_demod #(
+module coypu_demod
+  import coypu_revision_pkg::*;
+#(
   parameter int LANES = 4
 ) (
   input  logic                clk,
@@ -103,6 +105,11 @@ module coypu_demod #(
   logic             win_page;
   logic             phase_page;
   logic [8:0]       fold_offset;
+  logic             rolloff_enable;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [15:0][31:0] rolloff_curve;
+  // verilator lint_on UNUSEDSIGNAL
+  logic             rolloff_busy;
   logic             coef_load_g;
   logic             coef_load_p;
   logic [9:0]       coef_wdata;
@@ -180,7 +187,7 @@ module coypu_demod #(
     .in_i           (pin_i),
     .in_q           (pin_q),
     .enable         (ctrl_enable),
-    .settings       ({1'b0, fold_offset, phase_page, win_page}),
+    .settings       ({rolloff_enable, fold_offset, phase_page, win_page}),
     .x_i            (x_i),
     .x_q            (x_q),
     .x_start        (x_start),
@@ -300,21 +307,43 @@ module coypu_demod #(
     .done_page  (phase_done_page)
   );
 
-  rolloff_delay u_rolloff (
-    .clk     (clk),
-    .rst_n   (core_rst_n),
-    .scan_en (scan_en),
-    .p_i     (p_i),
-    .p_q     (p_q),
-    .p_start (p_start),
-    .p_frame (p_frame),
-    .p_tag   (p_tag),
-    .r_i     (r_i),
-    .r_q     (r_q),
-    .r_start (r_start),
-    .r_frame (r_frame),
-    .r_tag   (r_tag)
-  );
+  // Roll-off slot of the revision
+  // The gain and its curve exist in the final drop only. Both branches are
+  // named u_rolloff, so the unit keeps one path in both revisions.
+  if (ROLLOFF_PRESENT) begin : u_rolloff
+    rolloff u_gain (
+      .clk     (clk),
+      .rst_n   (core_rst_n),
+      .scan_en (scan_en),
+      .p_i     (p_i),
+      .p_q     (p_q),
+      .p_start (p_start),
+      .p_frame (p_frame),
+      .p_tag   (p_tag),
+      .r_i     (r_i),
+      .r_q     (r_q),
+      .r_start (r_start),
+      .r_frame (r_frame),
+      .r_tag   (r_tag),
+      .curve   (rolloff_curve)
+    );
+  end else begin : u_rolloff
+    rolloff_delay u_delay (
+      .clk     (clk),
+      .rst_n   (core_rst_n),
+      .scan_en (scan_en),
+      .p_i     (p_i),
+      .p_q     (p_q),
+      .p_start (p_start),
+      .p_frame (p_frame),
+      .p_tag   (p_tag),
+      .r_i     (r_i),
+      .r_q     (r_q),
+      .r_start (r_start),
+      .r_frame (r_frame),
+      .r_tag   (r_tag)
+    );
+  end
 
   // Output register, data held at zero between frames
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -338,15 +367,18 @@ module coypu_demod #(
     .accept            (accept),
     .accept_win_page   (x_tag[0]),
     .accept_phase_page (x_tag[1]),
+    .accept_rolloff    (x_tag[11]),
     .win_done          (win_done),
     .win_done_page     (win_done_page),
     .phase_done        (phase_done),
     .phase_done_page   (phase_done_page),
+    .rolloff_tag       (r_tag[11]),
     .out_valid         (out_valid),
     .out_start         (out_start),
     .idle              (idle),
     .win_page_in_use   (win_page_in_use),
-    .phase_page_in_use (phase_page_in_use)
+    .phase_page_in_use (phase_page_in_use),
+    .rolloff_busy      (rolloff_busy)
   );
 
   // Register port
@@ -383,6 +415,8 @@ module coypu_demod #(
     .win_page          (win_page),
     .phase_page        (phase_page),
     .fold_offset       (fold_offset),
+    .rolloff_enable    (rolloff_enable),
+    .rolloff_curve     (rolloff_curve),
     .coef_load_g       (coef_load_g),
     .coef_load_p       (coef_load_p),
     .coef_wdata        (coef_wdata),
@@ -395,6 +429,7 @@ module coypu_demod #(
     .idle              (idle),
     .win_page_in_use   (win_page_in_use),
     .phase_page_in_use (phase_page_in_use),
+    .rolloff_busy      (rolloff_busy),
     .win_tbl_req       (win_tbl_req),
     .win_tbl_grant     (win_tbl_grant),
     .win_tbl_rvalid    (win_tbl_rvalid),

@@ -1,3 +1,4 @@
+rtl/revision_base.sv
 rtl/sync_2ff.sv
 rtl/reset_sync.sv
 rtl/clock_gate.sv

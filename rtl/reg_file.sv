@@ -1,6 +1,8 @@
 // Control and status registers
 
-module reg_file (
+module reg_file
+  import coypu_revision_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -18,6 +20,8 @@ module reg_file (
   output logic        win_page,
   output logic        phase_page,
   output logic [8:0]  fold_offset,
+  output logic        rolloff_enable,
+  output logic [15:0][31:0] rolloff_curve,
 
   // Calibration coefficients
   output logic        coef_load_g,
@@ -36,6 +40,9 @@ module reg_file (
   input  logic        idle,
   input  logic [1:0]  win_page_in_use,
   input  logic [1:0]  phase_page_in_use,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        rolloff_busy,
+  // verilator lint_on UNUSEDSIGNAL
 
   // Table ports
   output logic        win_tbl_req,
@@ -64,8 +71,9 @@ module reg_file (
   localparam logic [7:0] ADDR_TABLE_ADDR = 8'h28;
   localparam logic [7:0] ADDR_TABLE_DATA_LO = 8'h2C;
   localparam logic [7:0] ADDR_TABLE_DATA_HI = 8'h30;
+  localparam logic [1:0] ADDR_ROLLOFF_CURVE = 2'b01;
 
-  localparam logic [31:0] ID_VALUE = 32'h434F_4400;
+  localparam logic [31:0] ID_VALUE = 32'h434F_4400 | 32'(ROLLOFF_PRESENT);
   localparam logic [31:0] BUSY_CODE = 32'hBAD0_BAD0;
 
   localparam logic [1:0] TABLE_WINDOW = 2'd0;
@@ -110,6 +118,9 @@ module reg_file (
   logic        win_grant_seen;
   logic        phase_grant_seen;
 
+  logic        rolloff_in_use;
+  logic [31:0] curve_read;
+
   // Decode the access
   assign write_access = acc_valid && acc_write;
   assign read_access = acc_valid && !acc_write;
@@ -136,6 +147,37 @@ module reg_file (
         fold_offset <= acc_wdata[8:0];
       end
     end
+  end
+
+  // Roll-off enable and curve, built in the final drop only
+  if (ROLLOFF_PRESENT) begin : g_rolloff
+    logic curve_access;
+
+    assign curve_access = (acc_addr[7:6] == ADDR_ROLLOFF_CURVE) && (acc_addr[1:0] == 2'b00);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rolloff_enable <= 1'b0;
+      end else if (write_access && (acc_addr == ADDR_CTRL)) begin
+        rolloff_enable <= acc_wdata[4];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rolloff_curve <= '0;
+      end else if (write_access && curve_access) begin
+        rolloff_curve[acc_addr[5:2]] <= acc_wdata;
+      end
+    end
+
+    assign rolloff_in_use = rolloff_enable || rolloff_busy;
+    assign curve_read = curve_access ? rolloff_curve[acc_addr[5:2]] : '0;
+  end else begin : g_no_rolloff
+    assign rolloff_enable = 1'b0;
+    assign rolloff_curve = '0;
+    assign rolloff_in_use = 1'b0;
+    assign curve_read = '0;
   end
 
   // Register the coefficient loads for the calibration loop
@@ -313,9 +355,9 @@ module reg_file (
   always_comb begin
     case (acc_addr)
       ADDR_ID: read_mux = ID_VALUE;
-      ADDR_CTRL: read_mux = {28'd0, phase_page, win_page, cal_enable, ctrl_enable};
+      ADDR_CTRL: read_mux = {27'd0, rolloff_enable, phase_page, win_page, cal_enable, ctrl_enable};
       ADDR_FOLD: read_mux = {23'd0, fold_offset};
-      ADDR_STATUS: read_mux = {25'd0, 1'b0, phase_page_in_use, win_page_in_use, idle, buffer_valid};
+      ADDR_STATUS: read_mux = {25'd0, rolloff_in_use, phase_page_in_use, win_page_in_use, idle, buffer_valid};
       ADDR_ERROR: read_mux = {28'd0, error};
       ADDR_COUNTS: read_mux = {start_count, hole_count};
       ADDR_ALINE_COUNT: read_mux = aline_count;
@@ -324,7 +366,7 @@ module reg_file (
       ADDR_TABLE_ADDR: read_mux = {read_busy, 21'd0, table_select, table_word};
       ADDR_TABLE_DATA_LO: read_mux = BUSY_CODE;
       ADDR_TABLE_DATA_HI: read_mux = read_high;
-      default: read_mux = '0;
+      default: read_mux = curve_read;
     endcase
   end
 
