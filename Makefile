@@ -157,10 +157,25 @@ include tools/checks.mk
 # routing, the floorplan check, the early sign-off run on the placed layout
 # and equivalence. The flow stops on a router violation or negative slack
 # that signoff/pending does not list.
-.PHONY: check check-model check-function check-layout
+.PHONY: check check-revision check-model check-function check-layout
 CI_OUT := build/signoff/ci_$(CONFIG)
+CI_LOGS := build/ci
 
-check: check-model check-function check-gating gds views check-floorplan early check-layout equivalence equivalence-routed
+# Both revisions run side by side, each with its own build folder, and
+# their logs are printed whole once both have ended
+check: check-model
+	mkdir -p $(CI_LOGS)
+	$(MAKE) REVISION=base check-revision > $(CI_LOGS)/base.log 2>&1 & base=$$!; \
+	$(MAKE) REVISION=rolloff check-revision > $(CI_LOGS)/rolloff.log 2>&1 & rolloff=$$!; \
+	status=0; \
+	wait $$base || status=1; \
+	wait $$rolloff || status=$$((status + 2)); \
+	cat $(CI_LOGS)/base.log $(CI_LOGS)/rolloff.log; \
+	case $$status in 1) echo "check: the base revision failed";; 2) echo "check: the final drop failed";; 3) echo "check: both revisions failed";; esac; \
+	test $$status -eq 0
+	python3 scripts/compare_revisions.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
+
+check-revision: check-function check-gating gds views check-floorplan early check-layout equivalence equivalence-routed
 
 check-model:
 	python3 model/test_model.py
@@ -182,8 +197,13 @@ check-revisions: scripts/compare_revisions.py
 
 # Sign-off: every level from a clean checkout to GDS, the command, and the
 # project's own checks of what it does not measure
-.PHONY: signoff
-signoff: gds picture views check-floorplan
+.PHONY: signoff signoff-revision
+signoff:
+	$(MAKE) REVISION=base signoff-revision
+	$(MAKE) REVISION=rolloff signoff-revision
+	python3 scripts/compare_revisions.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
+
+signoff-revision: gds picture views check-floorplan
 	$(SIGNOFF) -j 8
 	$(MAKE) xcheck scan-routed check-gating flat-timing check-clocks
 # Flat timing of the routed netlist against sign-off's figures

@@ -356,11 +356,18 @@ set_io_pin_constraint -pin_names $upper -region [format "right:%.2f-%.2f" \
 set_io_pin_constraint -pin_names $east_other -region [format "right:%.2f-%.2f" \
   [expr {$core_margin_y + $band_bottom}] [expr {$core_margin_y + $band_top}]]
 
-# Place the pins, none on the south edge
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver \
-  -corner_avoidance $pin_corner_keepout \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-  -exclude bottom:*
+# Place the pins, none on the south edge. Once the order is frozen, every
+# revision takes the base's pins from the file, because place_pins orders
+# them by the netlist in hand.
+if {$pin_order_file ne {}} {
+  source $pin_order_file
+  puts "floorplan: pins placed from [file tail $pin_order_file]"
+} else {
+  place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver \
+    -corner_avoidance $pin_corner_keepout \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks \
+    -exclude bottom:*
+}
 
 write_db [file join $build_dir 1_floorplan.odb]
 write_def [file join $build_dir 1_floorplan.def]

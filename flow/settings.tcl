@@ -76,6 +76,10 @@ set core_frozen {3275.04 1640.52}
 # Standard-cell area by zone of the base's signed-off netlist (run S3), scan
 # flops counted, which sizes the roll-off room, the zones and the spines in
 # both revisions; empty takes it from the netlist in hand
+# Pin order of the base's signed-off layout, written by scripts/pin_order.py;
+# empty places the pins by the constraints of the floorplan
+set pin_order_file [file join $flow_root flow pin_order.tcl]
+
 set floorplan_zone_areas {
   west     323556.5088
   lanes    1299032.3808
@@ -188,8 +192,9 @@ set scan_out_buffer sg13g2_buf_1
 # Floorplan check
 set outline_tolerance 0.02
 set aspect_ratio_tolerance 0.1
-set zone_utilization_max_entry 0.66
-set zone_utilization_max_placed 0.75
-set utilization_max_placed 0.66
+# The bounds stand the same distance above each revision's target
+set zone_utilization_max_entry [expr {$utilization_target + 0.08}]
+set zone_utilization_max_placed [expr {$utilization_target + 0.17}]
+set utilization_max_placed [expr {$utilization_target + 0.08}]
 set channel_cover_min 0.9
 set scan_enable_fanout_max 8

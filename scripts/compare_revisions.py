@@ -29,12 +29,13 @@ def read_def(path):
             section = None
             current = None
             continue
+        # Placed or fixed, a pin counts by its layer, shape and place alone
         if section == "PINS":
             if words[0] == "-":
                 current = words[1]
                 pins[current] = []
             if current is not None:
-                pins[current].append(" ".join(words))
+                pins[current].append(" ".join(words).replace("+ FIXED", "+ PLACED"))
         elif section == "COMPONENTS" and words[0] == "-" and words[2].startswith("RM_IHPSG13"):
             macros[words[1]] = " ".join(words[2:])
     return die, {name: " ".join(lines) for name, lines in pins.items()}, macros
