@@ -167,8 +167,9 @@ the same review.
      - The roll-off is not built in the base. The curve may be written only
        with the roll-off disabled and no roll-off A-line in flight, which
        ``STATUS.ROLLOFF_IN_USE`` shows.
-     - A final-drop testbench run that updates the curve during streaming
-       (planned).
+     - Testbench run ``rolloff`` on the final drop, which loads a new curve
+       while A-lines without the roll-off stream and follows
+       ``STATUS.ROLLOFF_IN_USE`` until the last roll-off A-line has left.
 
 The review also found these parts sound: the macro sizes and pin edges, the pin
 counts per edge, the unwrap's bank and address map with its page alternation,

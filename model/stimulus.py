@@ -445,3 +445,67 @@ def rail_aline(ratio, seed):
 
 
 RAIL_CASES = ((-0.5, 511, 471), (0.5, -512, 472))
+
+
+# Roll-off curves as (BASE, SLOPE) per segment of 32 depths. The first reaches
+# every clamp and rounding case of the gain, the second is a smooth compensation
+# from 1.0 at depth 0 to about 3.0 at depth 511.
+
+ROLLOFF_TEST_CURVE = (
+    (16384, 0),
+    (16384, 8000),
+    (40000, 20000),
+    (1000, -32768),
+    (0, 32767),
+    (60000, 32767),
+    (8192, 0),
+    (65535, -1),
+    (30000, -30000),
+    (16384, 0),
+    (12000, 12345),
+    (50000, 20000),
+    (10000, -20000),
+    (32768, 0),
+    (3000, 5000),
+    (65535, 32767),
+)
+
+ROLLOFF_SMOOTH_CURVE = tuple((16384 + 2048 * segment, 2048) for segment in range(16))
+
+ROLLOFF_CURVES = (ROLLOFF_TEST_CURVE, ROLLOFF_SMOOTH_CURVE)
+
+
+def curve_words(curve):
+    return [(base & 0xFFFF) | (slope & 0xFFFF) << 16 for base, slope in curve]
+
+
+# Roll-off stimulus: one full-scale tone on a depth where the test curve's gain
+# is clamped near 4, turned so that both components of the depth sample clip
+
+ROLLOFF_TONES = ((180, 45.0), (240, 225.0))
+ROLLOFF_AMPLITUDE = 2000.0
+ROLLOFF_NOISE = 4.0
+
+
+def noisy_tone(position, start, noise):
+    samples = []
+    for n in range(POINTS):
+        angle = 2.0 * math.pi * position * n / POINTS + start
+        samples.append((clamp12(quantize(ROLLOFF_AMPLITUDE * math.cos(angle) + noise[n][0])),
+                        clamp12(quantize(ROLLOFF_AMPLITUDE * math.sin(angle) + noise[n][1]))))
+    return to_beats(samples)
+
+
+def rolloff_alines(tables, seed=501):
+    """A-lines for settings set 0, where depth d holds bin d."""
+    source = Source(seed)
+    alines = []
+    for depth, target in ROLLOFF_TONES:
+        noise = [(source.gauss(ROLLOFF_NOISE), source.gauss(ROLLOFF_NOISE)) for _ in range(POINTS)]
+
+        # Measure the angle that the tone takes through the data path, then turn it
+        beats = coypu_model.run_aline(*noisy_tone(depth, 0.0, noise), tables)
+        sample = beats[depth >> 2][depth & 3]
+        start = math.radians(target) - math.atan2(sample[1], sample[0])
+        alines.append(noisy_tone(depth, start, noise))
+    return alines

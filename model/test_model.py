@@ -330,6 +330,26 @@ def test_rolloff():
     check(final[0][1] == m.run_aline(*s.test_alines()[0], TABLES, rolloff_enable=1, curve=curve), "final revision roll-off")
 
 
+def test_rolloff_curve_edges():
+    curve = [0] * 16
+    curve[0] = 16384
+    curve[1] = 1000 | (-32768 & 0xFFFF) << 16
+    curve[2] = 40000 | (-3 & 0xFFFF) << 16
+    curve[3] = 8192
+    check(m.rolloff_gain(curve, 32) == 1000 and m.rolloff_gain(curve, 33) == 0, "gain clamps at 0")
+    check(m.rolloff_gain(curve, 64) == 40000, "BASE read as signed")
+    check(m.rolloff_gain(curve, 65) == 39999 and m.rolloff_gain(curve, 95) == 39997,
+          "slope product not rounded towards minus infinity")
+
+    # Unity passes every value, half gain rounds halves up
+    values = [(-32768, 32767), (-1, 1), (0, -12345), (32767, -32768)]
+    beats = [[values[(j + l) % 4] for l in range(m.LANES)] for j in range(m.BEATS)]
+    scaled = m.rolloff(beats, curve, 1)
+    check(scaled[:8] == beats[:8], "unity gain changed a sample")
+    odd = [[(3, -3)] * m.LANES for _ in range(m.BEATS)]
+    check(m.rolloff(odd, curve, 1)[24][0] == (2, -1), "half rounded other than up")
+
+
 # Tables
 
 def test_tables():

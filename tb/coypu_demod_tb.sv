@@ -6,6 +6,7 @@ module coypu_demod_tb;
 
 `include "tests/cases/cases.svh"
 `include "tests/cases/limits.svh"
+`include "tests/cases/rolloff.svh"
 
   // Clocks, resets and test pins
   logic clk = 1'b0;
@@ -16,6 +17,11 @@ module coypu_demod_tb;
   logic test_mode = 1'b0;
   logic [15:0] scan_in = 16'h0;
   logic judge = 1'b0;
+
+  // Revision, read from ID after the first power-up
+  logic revision_known = 1'b0;
+  logic rolloff_present = 1'b0;
+  logic [31:0] id_value = ID_BASE;
 
   // Settings sets of the specification
   localparam int SPEC_WIN_PAGE[4]   = '{0, 1, 0, 1};
@@ -53,6 +59,7 @@ module coypu_demod_tb;
   logic [63:0] limit_phase0_table [256];
   logic [63:0] limit_phase1_table [256];
   logic [31:0] limit_final [NUM_LIMIT_CASES * 2];
+  logic [31:0] rolloff_curves [NUM_CURVES * 16];
 
   // Register values expected in the core
   logic [31:0] model_regs [logic [7:0]];
@@ -177,6 +184,22 @@ module coypu_demod_tb;
     reg_rst_n = 1'b1;
     model_regs.delete();
     progress($sformatf("resets released after %0d reg_clk cycles", reg_cycles));
+    if (!revision_known) begin
+      find_revision();
+    end
+  endtask
+
+  // Bit 0 of ID tells the final drop from the base
+  task automatic find_revision();
+    logic [31:0] value;
+    u_host.read(ADDR_ID, value);
+    if (value[31:1] !== ID_BASE[31:1]) begin
+      fail($sformatf("ID read 0x%08h, which is neither revision", value));
+    end
+    rolloff_present = value[0] === 1'b1;
+    id_value = ID_BASE | {31'h0, rolloff_present};
+    revision_known = 1'b1;
+    progress(rolloff_present ? "final drop, with the roll-off" : "base revision");
   endtask
 
   function automatic logic [31:0] ctrl_of_set(int set, logic enable);
@@ -237,13 +260,14 @@ module coypu_demod_tb;
   endtask
 
   // Write settings and ENABLE while no start is due
-  task automatic configure(int set, logic enable, logic calibrate = 1'b0);
-    u_check.begin_settings(set);
+  task automatic configure(int set, logic enable, logic calibrate = 1'b0, logic with_rolloff = 1'b0);
+    u_check.begin_settings(set, with_rolloff);
     if (enable != u_check.enabled) begin
       u_check.begin_enable();
     end
     write_reg(ADDR_FOLD, SET_FOLD[set]);
-    write_reg(ADDR_CTRL, ctrl_of_set(set, enable) | (calibrate ? CTRL_CAL_ENABLE : 32'h0));
+    write_reg(ADDR_CTRL, ctrl_of_set(set, enable) | (calibrate ? CTRL_CAL_ENABLE : 32'h0)
+                         | (with_rolloff ? CTRL_ROLLOFF_ENABLE : 32'h0));
     u_check.end_settings();
     u_check.end_enable(enable);
   endtask
@@ -407,29 +431,36 @@ module coypu_demod_tb;
 
   // gaps: every gap between A-lines leaves both neighbours intact
 
+  // Part 1 takes gaps 0 to 80 under set 0, part 2 gaps 81 to 160 under set 3,
+  // and part 0 both in turn
   task automatic run_gaps();
-    int gaps[$];
-    int set;
-    int first;
-    int last;
-    set = part == 1 ? 0 : 3;
-    first = part == 1 ? 0 : 81;
-    last = part == 1 ? 80 : 160;
-    gaps = '{0, 1, 20, 64, 127, 128, 129};
-    for (int g = first; g <= last; g++) begin
-      gaps.push_back(g);
-    end
     power_up(4);
-    load_pages(SET_WIN_PAGE[set], SET_PHASE_PAGE[set]);
-    configure(set, 1'b1);
-    progress($sformatf("set %0d, %0d gaps from the review list and %0d to %0d", set, gaps.size(), first, last));
-    send(0);
-    foreach (gaps[n]) begin
-      u_stream.idle(gaps[n]);
-      send((n + 1) % 8);
+    for (int half = 1; half <= 2; half++) begin
+      int gaps[$];
+      int set;
+      int first;
+      int last;
+      if (part != 0 && part != half) begin
+        continue;
+      end
+      set = half == 1 ? 0 : 3;
+      first = half == 1 ? 0 : 81;
+      last = half == 1 ? 80 : 160;
+      gaps = '{0, 1, 20, 64, 127, 128, 129};
+      for (int g = first; g <= last; g++) begin
+        gaps.push_back(g);
+      end
+      load_pages(SET_WIN_PAGE[set], SET_PHASE_PAGE[set]);
+      configure(set, 1'b1);
+      progress($sformatf("set %0d, %0d gaps from the review list and %0d to %0d", set, gaps.size(), first, last));
+      send(0);
+      foreach (gaps[n]) begin
+        u_stream.idle(gaps[n]);
+        send((n + 1) % 8);
+      end
+      u_stream.idle(1);
+      wait_quiet();
     end
-    u_stream.idle(1);
-    wait_quiet();
     check_counters("after the gaps");
   endtask
 
@@ -1066,7 +1097,7 @@ module coypu_demod_tb;
     join
 
     // The first access after the reset ends
-    expect_reg(ADDR_ID, ID_VALUE, $sformatf("ID right after a %s", label));
+    expect_reg(ADDR_ID, id_value, $sformatf("ID right after a %s", label));
 
     // Offsets before the request is registered can not have reached the core
     early = offset < reg_period / 2.0 - 1.0;
@@ -1148,7 +1179,7 @@ module coypu_demod_tb;
         reset_pulse(1);
       end
     join
-    expect_reg(ADDR_ID, ID_VALUE, $sformatf("ID right after a %s", label));
+    expect_reg(ADDR_ID, id_value, $sformatf("ID right after a %s", label));
     u_host.read(ADDR_TABLE_ADDR, value);
     early = offset < reg_period / 2.0 - 1.0;
     if (value != {22'h0, 2'(TABLE_NONE), word} && value != {22'h0, 2'(TABLE_NONE), word + 8'd1}) begin
@@ -1194,7 +1225,7 @@ module coypu_demod_tb;
         reset_pulse(1);
       end
     join
-    expect_reg(ADDR_ID, ID_VALUE, $sformatf("ID right after a %s", label));
+    expect_reg(ADDR_ID, id_value, $sformatf("ID right after a %s", label));
     if (done) begin
       check_equal($sformatf("TABLE_DATA_LO across a %s", label), rdata, second_word[31:0]);
     end
@@ -1328,7 +1359,7 @@ module coypu_demod_tb;
       end
       #(2.0 * reg_period);
       rst_n = 1'b1;
-      expect_reg(ADDR_ID, ID_VALUE, "ID after a request dropped during a core reset");
+      expect_reg(ADDR_ID, id_value, "ID after a request dropped during a core reset");
       check_written_registers("after a request dropped during a core reset");
     end
     clean_aline(2);
@@ -1360,7 +1391,7 @@ module coypu_demod_tb;
     #1.3;
     reset_pulse(2);
     u_check.core_reset();
-    expect_reg(ADDR_ID, ID_VALUE, "ID after a reset in test mode");
+    expect_reg(ADDR_ID, id_value, "ID after a reset in test mode");
     check_written_registers("after a reset in test mode");
     clean_aline(3);
     test_mode = 1'b0;
@@ -1382,7 +1413,7 @@ module coypu_demod_tb;
   endfunction
 
   task automatic check_reset_values(string where);
-    expect_reg(ADDR_ID, ID_VALUE, {"ID ", where});
+    expect_reg(ADDR_ID, id_value, {"ID ", where});
     expect_reg(ADDR_CTRL, 32'h0, {"CTRL ", where});
     expect_reg(ADDR_FOLD, 32'h0, {"FOLD ", where});
     expect_reg(ADDR_STATUS, STATUS_IDLE, {"STATUS ", where});
@@ -1414,14 +1445,8 @@ module coypu_demod_tb;
 
     progress("unlisted addresses read 0 and ignore writes");
     for (int a = 0; a < 256; a++) begin
-      if (!listed(8'(a))) begin
-`ifdef ROLLOFF_REVISION
-        if (!rolloff_address(8'(a))) begin
-          expect_reg(8'(a), 32'h0, $sformatf("unlisted address 0x%02h", a));
-        end
-`else
+      if (!listed(8'(a)) && !(rolloff_present && rolloff_address(8'(a)))) begin
         expect_reg(8'(a), 32'h0, $sformatf("unlisted address 0x%02h", a));
-`endif
       end
     end
     for (int a = 0; a < 256; a++) begin
@@ -1429,15 +1454,14 @@ module coypu_demod_tb;
         write_reg(8'(a), 32'hFFFF_FFFF);
       end
     end
-`ifdef ROLLOFF_REVISION
     for (int s = 0; s < 16; s++) begin
-      write_and_expect(ADDR_ROLLOFF_CURVE + 8'(4 * s), 32'h8000_4000 + s, 32'h8000_4000 + s, $sformatf("ROLLOFF_CURVE[%0d]", s));
+      if (rolloff_present) begin
+        expect_reg(ADDR_ROLLOFF_CURVE + 8'(4 * s), 32'hFFFF_FFFF, $sformatf("ROLLOFF_CURVE[%0d] after a write of ones", s));
+        write_and_expect(ADDR_ROLLOFF_CURVE + 8'(4 * s), 32'h8000_4000 + s, 32'h8000_4000 + s, $sformatf("ROLLOFF_CURVE[%0d]", s));
+      end else begin
+        expect_reg(ADDR_ROLLOFF_CURVE + 8'(4 * s), 32'h0, $sformatf("ROLLOFF_CURVE[%0d] of the base revision", s));
+      end
     end
-`else
-    for (int s = 0; s < 16; s++) begin
-      expect_reg(ADDR_ROLLOFF_CURVE + 8'(4 * s), 32'h0, $sformatf("ROLLOFF_CURVE[%0d] of the base revision", s));
-    end
-`endif
     check_reset_values("after writes to unlisted addresses");
     for (int a = 1; a < 256; a += 5) begin
       if (!listed(8'(a)) && !rolloff_address(8'(a))) begin
@@ -1446,11 +1470,9 @@ module coypu_demod_tb;
     end
 
     progress("read-write fields");
-`ifdef ROLLOFF_REVISION
-    write_and_expect(ADDR_CTRL, 32'hFFFF_FFFE, 32'h0000_001E, "CTRL");
-`else
-    write_and_expect(ADDR_CTRL, 32'hFFFF_FFFE, 32'h0000_000E, "CTRL");
-`endif
+    // ROLLOFF_ENABLE reads 0 and leaves STATUS alone in the base
+    write_and_expect(ADDR_CTRL, 32'hFFFF_FFFE, rolloff_present ? 32'h0000_001E : 32'h0000_000E, "CTRL");
+    expect_reg(ADDR_STATUS, STATUS_IDLE | (rolloff_present ? STATUS_ROLLOFF : 32'h0), "STATUS after a write of ones to CTRL");
     write_and_expect(ADDR_CTRL, 32'h0000_0005, 32'h0000_0005, "CTRL");
     write_and_expect(ADDR_CTRL, 32'hFFFF_FFE0, 32'h0, "CTRL");
     write_and_expect(ADDR_FOLD, 32'hFFFF_FFFF, 32'h0000_01FF, "FOLD");
@@ -1475,7 +1497,7 @@ module coypu_demod_tb;
     write_and_expect(ADDR_TABLE_ADDR, 32'h7FFF_FC00, 32'h0, "TABLE_ADDR");
 
     progress("read-only registers");
-    write_and_expect(ADDR_ID, 32'h0, ID_VALUE, "ID");
+    write_and_expect(ADDR_ID, 32'h0, id_value, "ID");
     write_and_expect(ADDR_STATUS, 32'hFFFF_FFFF, STATUS_IDLE, "STATUS");
     write_and_expect(ADDR_ALINE_COUNT, 32'hFFFF_FFFF, 32'h0, "ALINE_COUNT");
     write_and_expect(ADDR_COUNTS, 32'hFFFF_FFFF, 32'h0, "COUNTS");
@@ -1513,9 +1535,9 @@ module coypu_demod_tb;
     write_reg(ADDR_TABLE_ADDR, 32'h0);
     write_reg(ADDR_CAL_G, 32'h0);
     write_reg(ADDR_CAL_P, 32'h0);
-`ifdef ROLLOFF_REVISION
-    write_reg(ADDR_ROLLOFF_CURVE, 32'h0);
-`endif
+    if (rolloff_present) begin
+      write_reg(ADDR_ROLLOFF_CURVE, 32'h0);
+    end
     check_reset_values("after the coefficient checks");
 
     // WORD steps after each high-half write and wraps within its field
@@ -1678,6 +1700,300 @@ module coypu_demod_tb;
     check_counters("after the stray beat");
   endtask
 
+  // rolloff: curve registers, gains against the model, ROLLOFF_ENABLE per A-line,
+  // STATUS.ROLLOFF_IN_USE and resets, on the final drop
+
+  int rolloff_high_reads = 0;
+  int rolloff_low_reads = 0;
+
+  // Write a curve of the case files and read it back
+  task automatic load_curve(int curve);
+    logic [31:0] value;
+    u_host.read(ADDR_STATUS, value);
+    if ((value & STATUS_ROLLOFF) != 0) begin
+      fail($sformatf("testbench: curve %0d is due while STATUS 0x%08h shows the roll-off in use", curve, value));
+    end
+    for (int s = 0; s < 16; s++) begin
+      write_reg(ADDR_ROLLOFF_CURVE + 8'(4 * s), rolloff_curves[16 * (curve - 1) + s]);
+    end
+    check_curve(curve, $sformatf("after loading curve %0d", curve));
+    u_check.curve = curve;
+  endtask
+
+  // Compare ROLLOFF_CURVE with a curve, 0 for the reset value
+  task automatic check_curve(int curve, string where);
+    for (int s = 0; s < 16; s++) begin
+      expect_reg(ADDR_ROLLOFF_CURVE + 8'(4 * s), curve == 0 ? 32'h0 : rolloff_curves[16 * (curve - 1) + s],
+                 $sformatf("ROLLOFF_CURVE[%0d] %s", s, where));
+    end
+  endtask
+
+  // What STATUS.ROLLOFF_IN_USE must read when the access was performed between
+  // core cycles raised and acked: 1, 0, or -1 for either. An A-line accepted
+  // at cycle c holds the bit from about c + 2 until its last beat passes the
+  // roll-off unit, about c + 429. Three cycles are left open at both ends,
+  // since the bit is tied to the unit and not to a cycle.
+  function automatic int rolloff_in_use_due(longint raised, longint acked);
+    logic maybe;
+    if (u_check.rolloff_on && !u_check.set_changing) begin
+      return 1;
+    end
+    foreach (u_check.rolloff_starts[n]) begin
+      if (u_check.rolloff_starts[n] + 5 <= raised && acked <= u_check.rolloff_starts[n] + 426) begin
+        return 1;
+      end
+    end
+    maybe = u_check.set_changing;
+    foreach (u_check.rolloff_starts[n]) begin
+      maybe |= u_check.rolloff_starts[n] <= acked && raised <= u_check.rolloff_starts[n] + 433;
+    end
+    foreach (u_check.rolloff_maybe_starts[n]) begin
+      maybe |= u_check.rolloff_maybe_starts[n] <= acked && raised <= u_check.rolloff_maybe_starts[n] + 433;
+    end
+    return maybe ? -1 : 0;
+  endfunction
+
+  // Read STATUS and judge ROLLOFF_IN_USE
+  task automatic check_rolloff_in_use(string where);
+    logic [31:0] value;
+    longint raised;
+    longint acked;
+    int due;
+    raised = u_check.cycle;
+    u_host.read(ADDR_STATUS, value);
+    acked = u_check.cycle;
+    due = rolloff_in_use_due(raised, acked);
+    if (due >= 0 && value[6] !== due[0]) begin
+      fail($sformatf("STATUS.ROLLOFF_IN_USE read %0b %s, read between cycles %0d and %0d, expected %0d",
+                     value[6], where, raised, acked, due));
+    end
+    rolloff_high_reads += due == 1 ? 1 : 0;
+    rolloff_low_reads += due == 0 ? 1 : 0;
+  endtask
+
+  // Change ROLLOFF_ENABLE alone, under a running stream
+  task automatic write_rolloff_enable(int set, logic with_rolloff);
+    u_check.begin_settings(set, with_rolloff);
+    write_reg(ADDR_CTRL, ctrl_of_set(set, 1'b1) | (with_rolloff ? CTRL_ROLLOFF_ENABLE : 32'h0));
+    u_check.end_settings();
+  endtask
+
+  task automatic run_rolloff();
+    localparam int SUSTAINED = 20;
+    localparam int TOGGLES = 32;
+    int gaps[10] = '{0, 1, 2, 3, 7, 20, 64, 127, 128, 129};
+    int sources;
+    int first_index;
+    int phase_hits[16];
+    int definite_before;
+    int maybe_before;
+    int new_before;
+    longint stream_start;
+    logic [31:0] value;
+    power_up(4);
+    if (!rolloff_present) begin
+      fail($sformatf("the roll-off run needs the final drop, ID reads 0x%08h", id_value));
+      return;
+    end
+    sources = NUM_ALINES + NUM_ROLLOFF_ALINES;
+
+    // Give every bit of every curve register both values, no two registers alike
+    progress("curve registers and ROLLOFF_ENABLE");
+    check_curve(0, "after power-up");
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < 16; s++) begin
+        value = 32'h9E37_79B9 * (s + 1);
+        write_reg(ADDR_ROLLOFF_CURVE + 8'(4 * s), pass == 0 ? value : ~value);
+      end
+      for (int s = 0; s < 16; s++) begin
+        value = 32'h9E37_79B9 * (s + 1);
+        expect_reg(ADDR_ROLLOFF_CURVE + 8'(4 * s), pass == 0 ? value : ~value, $sformatf("ROLLOFF_CURVE[%0d], pass %0d", s, pass));
+      end
+    end
+    write_and_expect(ADDR_CTRL, CTRL_ROLLOFF_ENABLE, CTRL_ROLLOFF_ENABLE, "CTRL");
+    expect_reg(ADDR_STATUS, STATUS_IDLE | STATUS_ROLLOFF, "STATUS with ROLLOFF_ENABLE set and no traffic");
+    write_and_expect(ADDR_CTRL, 32'h0, 32'h0, "CTRL");
+    expect_reg(ADDR_STATUS, STATUS_IDLE, "STATUS with ROLLOFF_ENABLE cleared");
+
+    load_pages(0, 0);
+    load_pages(1, 1);
+    load_curve(1);
+
+    // Measure gains, latency and A-line rate with the roll-off on
+    configure(0, 1'b1, 1'b0, 1'b1);
+    u_stream.idle(4);
+    progress($sformatf("streaming %0d back-to-back A-lines with the roll-off on", SUSTAINED));
+    $display("FIGURE rolloff_from_ns %0d", $time);
+    first_index = u_check.out_starts.size();
+    fork
+      begin
+        for (int k = 0; k < SUSTAINED; k++) begin
+          send(k % sources);
+        end
+        u_stream.idle(1);
+      end
+      begin
+        wait_cycles(600);
+        expect_reg(ADDR_STATUS, STATUS_WIN_PAGE0 | STATUS_PHASE_PAGE0 | STATUS_ROLLOFF, "STATUS during the roll-off stream");
+      end
+    join
+    wait_quiet();
+    $display("FIGURE rolloff_to_ns %0d", $time);
+    if (u_check.out_starts.size() - first_index != SUSTAINED) begin
+      fail($sformatf("%0d output A-lines, expected %0d", u_check.out_starts.size() - first_index, SUSTAINED));
+    end else begin
+      for (int k = first_index + 1; k < first_index + SUSTAINED; k++) begin
+        if (u_check.out_starts[k] - u_check.out_starts[k - 1] != longint'(BEATS)) begin
+          fail($sformatf("output starts %0d cycles apart with the roll-off on, expected %0d",
+                         u_check.out_starts[k] - u_check.out_starts[k - 1], BEATS));
+        end
+      end
+      $display("FIGURE cycles_per_aline %0d",
+               (u_check.out_starts[first_index + SUSTAINED - 1] - u_check.out_starts[first_index]) / (SUSTAINED - 1));
+    end
+
+    // Restart the gain with every A-line, whatever the gap
+    progress("set 1 with the roll-off on, gaps of 0 to 129 cycles");
+    configure(1, 1'b1, 1'b0, 1'b1);
+    for (int a = 0; a < sources; a++) begin
+      send(a);
+      u_stream.idle(gaps[a % 10]);
+    end
+    wait_quiet();
+
+    // Toggle ROLLOFF_ENABLE once per A-line, in every phase of the A-line
+    progress($sformatf("ROLLOFF_ENABLE written %0d times across %0d back-to-back A-lines", TOGGLES, TOGGLES + 2));
+    configure(0, 1'b1);
+    u_stream.idle(2);
+    stream_start = u_check.cycle + 1;
+    phase_hits = '{default: 0};
+    definite_before = u_check.rolloff_starts.size();
+    maybe_before = u_check.rolloff_maybe_starts.size();
+    new_before = u_check.matched_new;
+    fork
+      begin
+        // Step the source once per round so that every A-line meets both values
+        for (int k = 0; k < TOGGLES + 2; k++) begin
+          send((k + k / sources) % sources);
+        end
+        u_stream.idle(1);
+      end
+      begin
+        for (int w = 0; w < TOGGLES; w++) begin
+          wait_until_cycle(stream_start + 128 * (w + 1) + (w * 53) % 128);
+          phase_hits[int'((u_check.cycle - stream_start) % 128) / 8]++;
+          write_rolloff_enable(0, w % 2 == 0);
+        end
+      end
+    join
+    wait_quiet();
+    foreach (phase_hits[b]) begin
+      if (phase_hits[b] == 0) begin
+        fail($sformatf("testbench: no ROLLOFF_ENABLE write in beats %0d to %0d", 8 * b, 8 * b + 7));
+      end
+    end
+    progress($sformatf("%0d A-lines took the roll-off, %0d started during a write and %0d of those took the new value",
+                       u_check.rolloff_starts.size() - definite_before, u_check.rolloff_maybe_starts.size() - maybe_before,
+                       u_check.matched_new - new_before));
+
+    // Load a new curve while only A-lines without the roll-off stream
+    progress("curve 2 loaded while A-lines without the roll-off stream");
+    configure(1, 1'b1);
+    fork
+      begin
+        for (int k = 0; k < 20; k++) begin
+          send((3 * k) % sources);
+        end
+        u_stream.idle(1);
+      end
+      begin
+        wait_cycles(40);
+        check_rolloff_in_use("with A-lines without the roll-off in flight");
+        load_curve(2);
+        repeat (4) begin
+          check_rolloff_in_use("after the curve was loaded");
+        end
+      end
+    join
+
+    // Clear ROLLOFF_ENABLE right after the third of three roll-off A-lines
+    // starts, then send two without. The bit must stay up until the third has
+    // passed the roll-off unit and drop while the other two are still inside.
+    progress("STATUS.ROLLOFF_IN_USE while the last roll-off A-lines drain");
+    configure(0, 1'b1, 1'b0, 1'b1);
+    check_rolloff_in_use("with ROLLOFF_ENABLE set");
+    u_stream.idle(2);
+    stream_start = u_check.cycle + 1;
+    fork
+      begin
+        send(NUM_ALINES + 1);
+        send(2);
+        send(NUM_ALINES);
+        send(4);
+        send(5);
+        u_stream.idle(1);
+      end
+      begin
+        wait_until_cycle(stream_start + 256 + 3);
+        write_rolloff_enable(0, 1'b0);
+        while (u_check.cycle < stream_start + 512 + 460) begin
+          check_rolloff_in_use("while the stream drains");
+        end
+      end
+    join
+    wait_quiet();
+    check_rolloff_in_use("once the stream has left");
+    progress($sformatf("STATUS.ROLLOFF_IN_USE judged high %0d times and low %0d times", rolloff_high_reads, rolloff_low_reads));
+    if (rolloff_high_reads < 10 || rolloff_low_reads < 10) begin
+      fail("testbench: too few STATUS reads on either side of the roll-off leaving");
+    end
+
+    // Keep ROLLOFF_ENABLE and the curve through a register-side reset
+    progress("register-side reset with the roll-off on");
+    configure(0, 1'b1, 1'b0, 1'b1);
+    @(posedge reg_clk);
+    #1.3;
+    reset_pulse(1);
+    expect_reg(ADDR_CTRL, CTRL_ENABLE | CTRL_ROLLOFF_ENABLE, "CTRL right after a register-side reset");
+    expect_reg(ADDR_STATUS, STATUS_IDLE | STATUS_ROLLOFF, "STATUS after a register-side reset");
+    check_curve(2, "after a register-side reset");
+    send(6);
+    u_stream.idle(1);
+    wait_quiet();
+
+    // Clear both with a core reset while roll-off A-lines are in flight
+    progress("core reset with roll-off A-lines in flight");
+    fork
+      begin
+        for (int k = 0; k < 4; k++) begin
+          send(NUM_ALINES + k % 2);
+        end
+        u_stream.idle(1);
+      end
+      begin
+        wait_cycles(300);
+        #1.7;
+        reset_pulse(0);
+        u_check.core_reset();
+        expect_reg(ADDR_STATUS, STATUS_IDLE, "STATUS right after a core reset");
+      end
+    join
+    u_check.announced.delete();
+    wait_quiet();
+    expect_reg(ADDR_CTRL, 32'h0, "CTRL after a core reset");
+    check_curve(0, "after a core reset");
+
+    // Reload the curve and check one more A-line
+    load_curve(1);
+    configure(0, 1'b1, 1'b0, 1'b1);
+    send(NUM_ALINES + 1);
+    u_stream.idle(1);
+    wait_quiet();
+    configure(0, 1'b1);
+    expect_reg(ADDR_STATUS, STATUS_IDLE, "STATUS after the roll-off run");
+    check_counters("after the roll-off run");
+  endtask
+
   // Run selection
 
   initial begin
@@ -1691,6 +2007,7 @@ module coypu_demod_tb;
     $readmemh("tests/cases/limit_phase0_table.hex", limit_phase0_table);
     $readmemh("tests/cases/limit_phase1_table.hex", limit_phase1_table);
     $readmemh("tests/cases/limit_final.hex", limit_final);
+    $readmemh("tests/cases/rolloff_curves.hex", rolloff_curves);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("part=%d", part));
@@ -1717,6 +2034,7 @@ module coypu_demod_tb;
       "regs":        run_regs();
       "enable":      run_enable();
       "limits":      run_limits();
+      "rolloff":     run_rolloff();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -45,11 +45,8 @@ package coypu_tb_pkg;
   localparam int TABLE_PHASE1 = 2;
   localparam int TABLE_NONE   = 3;
 
-`ifdef ROLLOFF_REVISION
-  localparam logic [31:0] ID_VALUE = 32'h434F_4401;
-`else
-  localparam logic [31:0] ID_VALUE = 32'h434F_4400;
-`endif
+  // ID of the base revision, bit 0 is set in the final drop
+  localparam logic [31:0] ID_BASE = 32'h434F_4400;
 
   // Stream figures
   localparam int SPEC_LATENCY = 302;
@@ -60,8 +57,9 @@ package coypu_tb_pkg;
   localparam int ALINE_CAL        = -2;
   localparam int ALINE_ZERO       = -3;
 
-  // Limit case n is announced as LIMIT_BLOCK + n
-  localparam int LIMIT_BLOCK = 1 << 20;
+  // Limit case n is announced as LIMIT_BLOCK + n, roll-off case n is judged as ROLLOFF_BLOCK + n
+  localparam int LIMIT_BLOCK   = 1 << 20;
+  localparam int ROLLOFF_BLOCK = 1 << 19;
 
   int errors = 0;
 

@@ -16,6 +16,7 @@ module output_checker
 
 `include "tests/cases/cases.svh"
 `include "tests/cases/limits.svh"
+`include "tests/cases/rolloff.svh"
 
   typedef struct {
     longint cycle;
@@ -28,11 +29,13 @@ module output_checker
   logic [127:0] expected [NUM_ALINES * 4 * 128];
   logic [127:0] cal_expected [NUM_CAL_BEATS];
   logic [127:0] limit_expected [NUM_LIMIT_CASES * 128];
+  logic [127:0] rolloff_expected [NUM_ROLLOFF_CASES * 128];
 
   initial begin
     $readmemh("tests/cases/expected_out.hex", expected);
     $readmemh("tests/cases/limit_expected.hex", limit_expected);
     $readmemh("tests/cases/cal_expected.hex", cal_expected);
+    $readmemh("tests/cases/rolloff_expected.hex", rolloff_expected);
   end
 
   // Number of the cycle now on the pins
@@ -44,6 +47,16 @@ module output_checker
   int     current_set = 0;
   int     next_set = 0;
   logic   set_changing = 1'b0;
+  logic   rolloff_on = 1'b0;
+  logic   next_rolloff = 1'b0;
+
+  // Curve of the case files in ROLLOFF_CURVE, 0 for none
+  int     curve = 0;
+
+  // Accepted starts of A-lines with the roll-off on, and of those accepted
+  // while ROLLOFF_ENABLE was being written
+  longint rolloff_starts[$];
+  longint rolloff_maybe_starts[$];
 
   // Input framing model
   int     beats_left = 0;
@@ -76,13 +89,15 @@ module output_checker
     announced.push_back(a);
   endfunction
 
-  function automatic void begin_settings(int set);
+  function automatic void begin_settings(int set, logic with_rolloff = 1'b0);
     next_set = set;
+    next_rolloff = with_rolloff;
     set_changing = 1'b1;
   endfunction
 
   function automatic void end_settings();
     current_set = next_set;
+    rolloff_on = next_rolloff;
     set_changing = 1'b0;
   endfunction
 
@@ -111,6 +126,11 @@ module output_checker
     current_set = 0;
     next_set = 0;
     set_changing = 1'b0;
+    rolloff_on = 1'b0;
+    next_rolloff = 1'b0;
+    curve = 0;
+    rolloff_starts.delete();
+    rolloff_maybe_starts.delete();
     beats_left = 0;
     announced.delete();
     flight.delete();
@@ -119,6 +139,22 @@ module output_checker
     model_starts = 0;
     model_alines = 0;
     model_errors = 4'h0;
+  endfunction
+
+  // Find the expected block of A-line a under a settings set, with or without the roll-off
+  function automatic int block_of(int a, int set, logic with_rolloff);
+    if (!with_rolloff && a < NUM_ALINES) begin
+      return 4 * a + set;
+    end
+    for (int c = 0; c < NUM_ROLLOFF_CASES; c++) begin
+      if (ROLLOFF_CASE_ALINE[c] == a && ROLLOFF_CASE_SET[c] == set
+          && ROLLOFF_CASE_CURVE[c] == (with_rolloff ? curve : 0)) begin
+        return ROLLOFF_BLOCK + c;
+      end
+    end
+    fail($sformatf("testbench: no expected output for A-line %0d under set %0d with the roll-off %s and curve %0d",
+                   a, set, with_rolloff ? "on" : "off", curve));
+    return ALINE_FRAME_ONLY;
   endfunction
 
   // Follow the framing rules on the input pins
@@ -155,13 +191,18 @@ module output_checker
       if (a >= LIMIT_BLOCK) begin
         entry.block0 = a;
       end else if (a >= 0) begin
-        entry.block0 = 4 * a + current_set;
-        if (set_changing && next_set != current_set) begin
-          entry.block1 = 4 * a + next_set;
+        entry.block0 = block_of(a, current_set, rolloff_on);
+        if (set_changing && (next_set != current_set || next_rolloff != rolloff_on)) begin
+          entry.block1 = block_of(a, next_set, next_rolloff);
         end
       end else if (a == ALINE_CAL) begin
         entry.cal_base = 128 * cal_alines;
         cal_alines++;
+      end
+      if (rolloff_on && (!set_changing || next_rolloff)) begin
+        rolloff_starts.push_back(cycle);
+      end else if (rolloff_on || (set_changing && next_rolloff)) begin
+        rolloff_maybe_starts.push_back(cycle);
       end
       flight.push_back(entry);
       accepted++;
@@ -188,6 +229,9 @@ module output_checker
     end
     if (block >= LIMIT_BLOCK) begin
       return limit_expected[(block - LIMIT_BLOCK) * 128 + j];
+    end
+    if (block >= ROLLOFF_BLOCK) begin
+      return rolloff_expected[(block - ROLLOFF_BLOCK) * 128 + j];
     end
     return expected[block * 128 + j];
   endfunction
@@ -231,6 +275,19 @@ module output_checker
     end
   endfunction
 
+  function automatic string block_name(int block);
+    int c;
+    if (block >= ROLLOFF_BLOCK) begin
+      c = block - ROLLOFF_BLOCK;
+      if (ROLLOFF_CASE_CURVE[c] == 0) begin
+        return $sformatf("roll-off case %0d (A-line %0d, set %0d, roll-off off)", c, ROLLOFF_CASE_ALINE[c], ROLLOFF_CASE_SET[c]);
+      end
+      return $sformatf("roll-off case %0d (A-line %0d, set %0d, curve %0d)", c, ROLLOFF_CASE_ALINE[c], ROLLOFF_CASE_SET[c],
+                       ROLLOFF_CASE_CURVE[c]);
+    end
+    return $sformatf("block %0d", block);
+  endfunction
+
   function automatic string name_of(aline_t entry);
     if (entry.block0 == ALINE_CAL) begin
       return $sformatf("calibration A-line %0d", entry.cal_base / 128);
@@ -245,9 +302,9 @@ module output_checker
       return $sformatf("limit case %0d", entry.block0 - LIMIT_BLOCK);
     end
     if (entry.block1 >= 0) begin
-      return $sformatf("block %0d or %0d", entry.block0, entry.block1);
+      return $sformatf("%s or %s", block_name(entry.block0), block_name(entry.block1));
     end
-    return $sformatf("block %0d", entry.block0);
+    return block_name(entry.block0);
   endfunction
 
   function automatic void finish_frame();
@@ -264,8 +321,8 @@ module output_checker
       fail($sformatf("output A-line %0d (input start cycle %0d, %s): %0d beats differ, first at %s",
                      current.number, current.cycle, name_of(current), wrong0, first_wrong0));
       if (current.block1 >= 0) begin
-        fail($sformatf("output A-line %0d against block %0d: %0d beats differ, first at %s",
-                       current.number, current.block1, wrong1, first_wrong1));
+        fail($sformatf("output A-line %0d against %s: %0d beats differ, first at %s",
+                       current.number, block_name(current.block1), wrong1, first_wrong1));
       end
     end
   endfunction

@@ -10,14 +10,17 @@ module stream_source (
 
 `include "tests/cases/cases.svh"
 `include "tests/cases/limits.svh"
+`include "tests/cases/rolloff.svh"
 
   logic [95:0] alines [NUM_ALINES * 128];
   logic [95:0] limit_alines [NUM_LIMIT_ALINES * 128];
+  logic [95:0] rolloff_alines [NUM_ROLLOFF_ALINES * 128];
   logic [99:0] cal_stream [NUM_CAL_CYCLES];
 
   initial begin
     $readmemh("tests/cases/alines_in.hex", alines);
     $readmemh("tests/cases/limit_alines_in.hex", limit_alines);
+    $readmemh("tests/cases/rolloff_alines_in.hex", rolloff_alines);
     $readmemh("tests/cases/cal_stream.hex", cal_stream);
     in_valid = 1'b0;
     in_start = 1'b0;
@@ -45,13 +48,21 @@ module stream_source (
     end
   endtask
 
+  // Beat j of A-line a, where the roll-off stimulus follows the NUM_ALINES A-lines
+  function automatic logic [95:0] aline_beat(int a, int j);
+    if (a >= NUM_ALINES) begin
+      return rolloff_alines[(a - NUM_ALINES) * 128 + j];
+    end
+    return alines[a * 128 + j];
+  endfunction
+
   // Drive A-line a, with holes and extra starts at the marked beats
   task automatic aline(input int a, input logic [127:0] holes = '0, input logic [127:0] starts = '0);
     for (int j = 0; j < 128; j++) begin
       if (holes[j]) begin
         beat(1'b0, j == 0 || starts[j], garbage());
       end else begin
-        beat(1'b1, j == 0 || starts[j], alines[a * 128 + j]);
+        beat(1'b1, j == 0 || starts[j], aline_beat(a, j));
       end
     end
   endtask
