@@ -13,3 +13,8 @@ synth = "build/coypu_demod/synth/coypu_demod.v"
 def = "build/coypu_demod/6_final.def"
 gds = "build/coypu_demod/6_final.gds"
 
+# Power on the sustained workload, after the tables are loaded
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"

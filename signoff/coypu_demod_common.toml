@@ -57,12 +57,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into 16 chains after the floorplan"
 
-# Power on the sustained workload, after the tables are loaded
-[power]
-workload = "test=workload"
-from_ns = "workload_from_ns"
-to_ns = "workload_to_ns"
-
 # Clock-domain crossings, all in the register bridge and the reset inputs
 [[crossing]]
 scheme = "synchroniser"
