@@ -369,6 +369,14 @@ supplies an unsigned ``BASE`` (16384 is 1.0) and a signed ``SLOPE``, and
 
 where ``clamp_u16`` clamps to the range 0 to 65535.
 
+The four stages of ``rolloff`` are the segment select with the slope product,
+the gain's interpolation and clamp (16384 for an A-line without the roll-off,
+which returns every sample unchanged), the products of the gain's low and high
+bytes, and the rounding and saturation. The revision is chosen by the file
+list alone: ``rtl/files_base.f`` and ``rtl/files_rolloff.f`` differ in the
+revision package, which builds either unit as ``u_rolloff`` together with its
+registers, and in ``rtl/rolloff.sv``.
+
 Output register
 ---------------
 
