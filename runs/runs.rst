@@ -19,12 +19,17 @@ S1     7f0a99f  whole sign-off                  +0.180      0.00   +0.081  0    
 S2     f5285c3  whole sign-off, stopped at 20'  +0.251      0.00   +0.096  0      n/a       n/a    n/a      second_signoff.rst
 R3     4462828  GDS, flow's extraction          +0.253      0.00   +0.110  0      0         2.41   152k    second_signoff.rst
 S3     7df7c8f  whole sign-off, SIGNOFF PASS    +0.348      0.00   +0.121  0      0 / 0     2.41   152k    second_signoff.rst
+S4     8b07ae9  whole sign-off, SIGNOFF PASS    +0.348      0.00   +0.121  0      0 / 0     2.41   152k    final_drop.rst
+F1     964c147  final drop, whole sign-off      +0.222      0.00   +0.097  0      0 / 1     2.58   166k    final_drop.rst
 =====  =======  ==============================  ==========  =====  ======  =====  ========  =====  ======  ===============================
 
-In S1 and S3 the DRC column gives router markers and then the kit deck's markers;
+In S1, S3, S4 and F1 the DRC column gives router markers and then the kit deck's markers;
 its area and cells are as placed and routed (sign-off's ``cell_area_um2`` and
 ``placed_cells``, fill left out). R1 ran on the first netlist before the grid
 and row fixes, with the stage scripts not yet committed; its area is the
 synthesized figure.
 S2 was stopped once it had shown the scan outputs' missing buffers, and its
 slack is the flow's. S3 ran on the layout of R3, whose inputs it shares.
+S4 and F1 are the base and the final drop on the RTL with the revision
+package. B4, a repeat of the base's bench checks on the final bench, is
+described in ``final_drop.rst``.
