@@ -71,3 +71,8 @@ chains (17,752 and 18,629 flops) and the clock-gating check passed.
 ``scripts/compare_revisions.py`` found the final drop's die, 341 signal pins
 in order and 11 macros equal to the base's. Flat timing and the clock check
 were not run on the final drop.
+
+CI (``make check``, both revisions side by side) passed on a clean clone of
+commit f9e8cec with an empty home folder in 22.3 minutes. It rebuilt both
+routed DEF files byte for byte: the base's SHA-256 begins edaa5c0a, as in S4,
+and the final drop's begins e5ba87d8, as in F1.
