@@ -69,3 +69,17 @@ max = 340
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze from 58% utilization of the base netlist:
+# a die of 3295.2 x 1663.2 um, shared by both revisions
+[[goal]]
+figure = "die_area_um2"
+min = 5480000
+max = 5481000
+
+# A rectangle of about 2:1, long axis west to east
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.8
+max = 2.2
