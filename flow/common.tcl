@@ -253,3 +253,52 @@ proc unwired_nets {block} {
   }
   return $found
 }
+
+# Metal2 strips that the memories draw above their pins
+# Each memory's abstract ends a pin strip at the pin's top edge, 0.26 um
+# into the macro, and starts its obstruction 0.26 um higher, but the drawn
+# layout carries every strip on up into the obstruction. The router must
+# see that metal, or a wire at the pins (even of the pin's own net) can
+# leave a space or notch under 0.21 um that only the GDS shows.
+proc macro_pin_strips {block layer_name} {
+  set strips {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set obstructions {}
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getName] eq $layer_name} {
+        lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set transform [$inst getTransform]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach pin [$mpin getGeometry] {
+          if {[$pin getTechLayer] eq "NULL" || [[$pin getTechLayer] getName] ne $layer_name} {
+            continue
+          }
+
+          # Find the lowest obstruction above the pin, across its width
+          set top {}
+          foreach box $obstructions {
+            lassign $box x1 y1 x2 y2
+            if {$x1 < [$pin xMax] && $x2 > [$pin xMin] && $y1 >= [$pin yMax] && ($top eq {} || $y1 < $top)} {
+              set top $y1
+            }
+          }
+          if {$top eq {} || $top == [$pin yMax]} {
+            continue
+          }
+          set strip [odb::Rect]
+          $strip init [$pin xMin] [$pin yMax] [$pin xMax] $top
+          $transform apply $strip
+          lappend strips [list [$strip xMin] [$strip yMin] [$strip xMax] [$strip yMax]]
+        }
+      }
+    }
+  }
+  return $strips
+}

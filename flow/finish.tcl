@@ -8,9 +8,17 @@ file mkdir $report_dir
 set ::clock_tree_built 1
 read_stage [stage_input 5_4_eco]
 check_placement
+set block [ord::get_db_block]
+
+# Remove the routing obstructions over the memories' pin strips
+set obstructions [$block getObstructions]
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+puts "finish: [llength $obstructions] routing obstructions removed"
 
 # Stop on a signal net that routing left without wires
-set unwired [unwired_nets [ord::get_db_block]]
+set unwired [unwired_nets $block]
 if {[llength $unwired] > 0} {
   error "finish: [llength $unwired] nets without wires: [lrange $unwired 0 9]"
 }

@@ -7,6 +7,15 @@ file mkdir $report_dir
 
 set ::clock_tree_built 1
 read_stage [stage_input 4_cts]
+set block [ord::get_db_block]
+
+# Block the memories' pin strips on Metal2, as drawn
+set strip_layer [[ord::get_db_tech] findLayer Metal2]
+set strips [macro_pin_strips $block Metal2]
+foreach strip $strips {
+  odb::dbObstruction_create $block $strip_layer {*}$strip
+}
+puts "route: [llength $strips] memory pin strips blocked on Metal2"
 
 # Cut global routing capacity where the cells' pins and the rails crowd the
 # lower layers. Crowding Metal2 slows detailed routing most.
