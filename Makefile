@@ -173,7 +173,7 @@ check: check-model
 	cat $(CI_LOGS)/base.log $(CI_LOGS)/rolloff.log; \
 	case $$status in 1) echo "check: the base revision failed";; 2) echo "check: the final drop failed";; 3) echo "check: both revisions failed";; esac; \
 	test $$status -eq 0
-	python3 scripts/compare_revisions.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
+	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
 
 check-revision: check-function check-gating gds views check-floorplan early check-layout equivalence equivalence-routed
 
@@ -188,12 +188,12 @@ check-function:
 check-layout: $(LAYOUT)/6_final.gds
 	$(SIGNOFF) -j 8 --only placement,macros,grid --out $(CI_OUT)/layout
 
-# The final drop's outline, pin order and macros against the base's
+# The final drop's memories against the base's, which sign-off does not compare
 .PHONY: check-revisions
-check-revisions: scripts/compare_revisions.py
+check-revisions: scripts/compare_macros.py
 	$(MAKE) REVISION=base gds
 	$(MAKE) REVISION=rolloff gds
-	python3 scripts/compare_revisions.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
+	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
 
 # Sign-off: every level from a clean checkout to GDS, the command, and the
 # project's own checks of what it does not measure
@@ -201,7 +201,7 @@ check-revisions: scripts/compare_revisions.py
 signoff:
 	$(MAKE) REVISION=base signoff-revision
 	$(MAKE) REVISION=rolloff signoff-revision
-	python3 scripts/compare_revisions.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
+	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
 
 signoff-revision: gds picture views check-floorplan
 	$(SIGNOFF) -j 8

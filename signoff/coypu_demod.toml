@@ -18,3 +18,16 @@ gds = "build/coypu_demod/6_final.gds"
 workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+# The scan converter aligns the depth samples by a fixed latency of 302
+# cycles (the specification's interface section): hold both bench figures
+# there, so that a change to the pipeline of either revision fails sign-off
+[[goal]]
+figure = "bench_min_latency_cycles"
+min = 302
+max = 302
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+min = 302
+max = 302

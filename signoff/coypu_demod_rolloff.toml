@@ -19,3 +19,25 @@ gds = "build/coypu_demod_rolloff/6_final.gds"
 workload = "test=rolloff"
 from_ns = "rolloff_from_ns"
 to_ns = "rolloff_to_ns"
+
+# The scan converter aligns the depth samples by a fixed latency of 302
+# cycles (the specification's interface section): hold both bench figures
+# there, so that a change to the pipeline of either revision fails sign-off
+[[goal]]
+figure = "bench_min_latency_cycles"
+min = 302
+max = 302
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+min = 302
+max = 302
+
+# The final drop replaces the base in the same place on the chip: its die,
+# core, ports, pin shapes and pin order must be the base's as routed. The
+# base is built and signed off first ('make signoff'), so its routed DEF is
+# the start.
+[frozen]
+start = "build/coypu_demod/6_final.def"
+keep = ["outline", "ports", "pins", "pin_order"]
+reason = "the final drop takes the base's place on the chip, with one outline and pin order for both revisions"
