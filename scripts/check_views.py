@@ -59,6 +59,41 @@ def liberty_pins(path):
     return pins
 
 
+def liberty_buses(path):
+    types = {}
+    buses = {}
+    kind = None
+    bus = None
+    with open(path) as lib:
+        for line in lib:
+            type_start = re.match(r'\s*type\s*\(\s*"?([^")]+)"?\s*\)\s*\{', line)
+            bus_start = re.match(r'\s*bus\s*\(\s*"?([^")]+)"?\s*\)\s*\{', line)
+            field = re.match(r'\s*(bit_width|bit_from|bit_to|bus_type)\s*:\s*"?([\w]+)"?', line)
+            if type_start:
+                kind = type_start.group(1)
+                types[kind] = {}
+            elif bus_start:
+                bus = bus_start.group(1)
+                buses[bus] = None
+                kind = None
+            elif field and kind is not None and field.group(1) != "bus_type":
+                types[kind][field.group(1)] = int(field.group(2))
+            elif field and bus is not None and field.group(1) == "bus_type":
+                buses[bus] = field.group(2)
+                bus = None
+    return {name: types.get(kind, {}) for name, kind in buses.items()}
+
+
+def lef_buses(pins):
+    buses = {}
+    for pin in pins:
+        match = re.match(r"(.+)\[(\d+)\]$", pin)
+        if match:
+            buses.setdefault(match.group(1), []).append(int(match.group(2)))
+    return {name: {"bit_width": len(bits), "bit_from": max(bits), "bit_to": min(bits)}
+            for name, bits in buses.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef")
@@ -94,14 +129,20 @@ def main():
                          and pin not in clocks
                          and not any(fnmatch.fnmatchcase(pin, held_pin) for held_pin in held[mode])
                          and not any(related in clocks for related, _ in pins[pin]["arcs"]))
+        model_buses = liberty_buses(path)
+        abstract_buses = lef_buses(expected)
+        widths = sorted(name for name in abstract_buses
+                        if model_buses.get(name) != abstract_buses[name])
         arcs = sum(len(pin["arcs"]) for pin in pins.values())
         for label, names in (("missing", missing), ("extra", extra),
-                             ("direction differs", turned), ("no arc to a clock", untimed)):
+                             ("direction differs", turned), ("no arc to a clock", untimed),
+                             ("bus width or range differs", widths)):
             if names:
                 failures += 1
                 shown = ", ".join(names[:8]) + (f" and {len(names) - 8} more" if len(names) > 8 else "")
                 print(f"check_views: FAIL {path}: {len(names)} pins {label}: {shown}")
-        print(f"check_views: {path}: {len(pins)} pins, {arcs} arcs, mode {mode}")
+        print(f"check_views: {path}: {len(pins)} pins, {len(model_buses)} buses, "
+              f"{arcs} arcs, mode {mode}")
 
     if failures:
         sys.exit(f"check_views: {failures} failures")
