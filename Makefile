@@ -163,7 +163,7 @@ CI_LOGS := build/ci
 
 # Both revisions run side by side, each with its own build folder, and
 # their logs are printed whole once both have ended
-check: check-model
+check: check-model check-pin-table
 	mkdir -p $(CI_LOGS)
 	$(MAKE) REVISION=base check-revision > $(CI_LOGS)/base.log 2>&1 & base=$$!; \
 	$(MAKE) REVISION=rolloff check-revision > $(CI_LOGS)/rolloff.log 2>&1 & rolloff=$$!; \
@@ -176,6 +176,19 @@ check: check-model
 	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
 
 check-revision: check-function check-gating gds views check-floorplan early check-layout equivalence equivalence-routed
+
+# Pin order page of the integration notes, from the committed pin order on
+# the die fixed at RTL freeze
+PIN_TABLE := python3 scripts/pin_table.py flow/pin_order.tcl --width 3295.2 --height 1663.2
+
+.PHONY: check-pin-table
+doc/pin_order.rst: flow/pin_order.tcl scripts/pin_table.py
+	$(PIN_TABLE) --out $@
+
+check-pin-table:
+	mkdir -p build
+	$(PIN_TABLE) --out build/pin_order.rst
+	diff -q doc/pin_order.rst build/pin_order.rst
 
 check-model:
 	python3 model/test_model.py
@@ -244,3 +257,4 @@ EQ_ROUTED_DIR := $(BUILD)/equivalence_routed
 equivalence-routed: $(LAYOUT)/6_final.def $(NETLIST)
 	mkdir -p $(EQ_ROUTED_DIR)
 	$(EQUIVALENCE_ROUTED) 2>&1 | tee $(EQ_ROUTED_DIR)/run.log
+
