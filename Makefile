@@ -216,8 +216,11 @@ signoff:
 	$(MAKE) REVISION=rolloff signoff-revision
 	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release applies the
+# release bars
+SIGNOFF_FLAGS ?=
 signoff-revision: gds picture views check-floorplan
-	$(SIGNOFF) -j 8
+	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) xcheck scan-routed check-gating flat-timing check-clocks
 # Flat timing of the routed netlist against sign-off's figures
 # Needs a whole sign-off run of the same layout first (its report.json and
@@ -258,3 +261,18 @@ equivalence-routed: $(LAYOUT)/6_final.def $(NETLIST)
 	mkdir -p $(EQ_ROUTED_DIR)
 	$(EQUIVALENCE_ROUTED) 2>&1 | tee $(EQ_ROUTED_DIR)/run.log
 
+# Hand-off views of both revisions, each from its layout that the whole
+# sign-off run passed ('make signoff' first)
+HANDOFF_DIR := build/handoff
+
+.PHONY: handoff handoff-revision
+handoff:
+	$(MAKE) REVISION=base handoff-revision
+	$(MAKE) REVISION=rolloff handoff-revision
+
+handoff-revision: views $(LAYOUT)/6_final_pg.v scripts/handoff.py
+	python3 scripts/handoff.py --revision $(REVISION) --config signoff/$(CONFIG).toml \
+	  --build $(BUILD) --signoff $(SIGNOFF_DIR) --out $(HANDOFF_DIR)/$(REVISION)
+
+$(LAYOUT)/6_final_pg.v: flow/handoff.tcl $(CTS_COMMON) $(LAYOUT)/6_final.def
+	$(PNR) -log $(LAYOUT)/logs/6_handoff.log flow/handoff.tcl
