@@ -13,6 +13,12 @@ synth = "build/coypu_demod/synth/coypu_demod.v"
 def = "build/coypu_demod/6_final.def"
 gds = "build/coypu_demod/6_final.gds"
 
+# The kit's extra DRC rules run on one core: their first deck had not ended
+# after 100 minutes on this 5.5 mm2 block. A release of over 10,000 cells
+# leaves them out as well.
+[decks]
+extra_rules = false
+
 # Power on the sustained workload, after the tables are loaded
 [power]
 workload = "test=workload"

@@ -87,9 +87,3 @@ from = ["reg_rst_n"]
 to = ["u_port_rst_sync.stage1", "u_port_rst_sync.stage2"]
 modes = ["func"]
 reason = "the register-side reset, asserted asynchronously and released through its two-flop synchronizer"
-
-# The kit's extra DRC rules run on one core: their first deck had not ended
-# after 100 minutes on this 5.5 mm2 block. A release of over 10,000 cells
-# leaves them out as well.
-[decks]
-extra_rules = false

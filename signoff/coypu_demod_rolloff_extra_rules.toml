@@ -1,0 +1,48 @@
+# Coypu-DEMOD final drop sign-off, with the extra DRC rules
+
+include = [
+  "signoff/coypu_demod_rolloff.limits.toml",
+  "signoff/coypu_demod_common.toml",
+  "signoff/coypu_demod_sources.toml",
+]
+design = "design_rolloff.json"
+patience = 3
+
+[files]
+synth = "build/coypu_demod_rolloff/synth/coypu_demod.v"
+def = "build/coypu_demod_rolloff/6_final.def"
+gds = "build/coypu_demod_rolloff/6_final.gds"
+
+# The kit's extra DRC rules, for one drc run outside CI and make signoff:
+# signoff run signoff/coypu_demod_rolloff_extra_rules.toml --only drc --out build/signoff/coypu_demod_rolloff_extra_rules
+[decks]
+extra_rules = true
+
+# Power on back-to-back A-lines with the roll-off on, after the tables and
+# the curve are loaded
+[power]
+workload = "test=rolloff"
+from_ns = "rolloff_from_ns"
+to_ns = "rolloff_to_ns"
+
+# The scan converter aligns the depth samples by a fixed latency of 302
+# cycles (the specification's interface section): hold both bench figures
+# there, so that a change to the pipeline of either revision fails sign-off
+[[goal]]
+figure = "bench_min_latency_cycles"
+min = 302
+max = 302
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+min = 302
+max = 302
+
+# The final drop replaces the base in the same place on the chip: its die,
+# core, ports, pin shapes and pin order must be the base's as routed. The
+# base is built and signed off first ('make signoff'), so its routed DEF is
+# the start.
+[frozen]
+start = "build/coypu_demod/6_final.def"
+keep = ["outline", "ports", "pins", "pin_order"]
+reason = "the final drop takes the base's place on the chip, with one outline and pin order for both revisions"
