@@ -41,6 +41,12 @@ if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold
   puts "eco: nothing to repair"
   file copy -force $input_odb [file join $build_dir 5_4_eco.odb]
   file copy -force [file rootname $input_odb].def [file join $build_dir 5_4_eco.def]
+
+  # Date the copies now, since a copy keeps its source's time and make would
+  # then run this stage again on every call
+  foreach copy {5_4_eco.odb 5_4_eco.def} {
+    file mtime [file join $build_dir $copy] [clock seconds]
+  }
   exit
 }
 
