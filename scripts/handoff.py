@@ -78,9 +78,12 @@ def main():
         fail(f"{report_path} is missing")
     with open(report_path) as handle:
         report = json.load(handle)
-    verdict = str(report.get("verdict", ""))
-    if not verdict.startswith("SIGNOFF PASS"):
-        fail(f"the sign-off run in {args.signoff} did not pass: {verdict or 'no verdict'}")
+    if report.get("verdict") != "PASS" or report.get("not_run"):
+        fail(f"the sign-off run in {args.signoff} is no passed whole run: verdict "
+             f"{report.get('verdict', 'missing')}, not run {report.get('not_run') or 'none'}")
+    verdict = f"SIGNOFF PASS {report.get('name', '?')}, signoff {report.get('version', '?')}"
+    if report.get("release"):
+        verdict += ", release run"
     inputs = report.get("inputs", {})
     for kind in ("def", "gds"):
         path = os.path.join(build, f"6_final.{kind}")
@@ -112,9 +115,6 @@ def main():
         manifest.write("# Written by scripts/handoff.py; do not edit.\n")
         manifest.write(f"# commit: {commit}\n")
         manifest.write(f"# sign-off: {verdict}\n")
-        for key in ("started", "finished", "version", "name"):
-            if key in report:
-                manifest.write(f"# sign-off {key}: {report[key]}\n")
         manifest.write(f"# layout: 6_final.def sha256 {sha256(os.path.join(build, '6_final.def'))}\n")
         manifest.write("# sha256, file, view, built from\n")
         for row in rows:
