@@ -118,8 +118,10 @@ def main():
             copied += missing.count()
     print(f"merge_gds: {copied} pin shapes copied to drawn metal")
 
-    # Write the merged layout
-    layout.write(args.out)
+    # Write the merged layout without dates, so that a rebuild is byte for byte
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"merge_gds: written {args.out} with {layout.cells()} cells")
 
 
