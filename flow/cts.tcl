@@ -140,10 +140,13 @@ detailed_placement
 clock_tree_synthesis {*}$cts_options -clk_nets [list [$sram_net getName]]
 estimate_parasitics -placement
 
-# Delay the memory tree with buffers ahead of its root until it leads the
-# flops' mean arrival by the planned amount, within half a buffer. The early
-# clock gives the memories' slow read paths their time, and their inputs have
-# several nanoseconds to spare.
+# Delay the memory tree with buffers ahead of its root while it still leads
+# the flops' mean arrival by the planned amount, and stop short of the buffer
+# that would cut the lead below it. The early clock gives the memories' slow
+# read paths their time, and their inputs have several nanoseconds to spare.
+# Routing takes up to 0.1 ns off the lead that the placement estimate gives,
+# so a buffer that overshoots the aim left the final drop's routed lead at
+# 0.25 ns.
 set sram_lead 0.4
 set sram_delay_buffer sg13g2_buf_4
 set sram_delay_steps 12
@@ -155,7 +158,7 @@ for {set step 0} {$step < $sram_delay_steps} {incr step} {
   set sram_mean [mean [clock_arrivals $scan_core_clock 1]]
   set head_delay [expr {[late_arrival [$head findITerm X]] - [late_arrival [$head findITerm A]]}]
   puts [format "cts: memory clock pins at %.3f ns on average" $sram_mean]
-  if {$sram_mean + $head_delay / 2.0 > $sram_target} {
+  if {$sram_mean + $head_delay > $sram_target} {
     break
   }
   set head [insert_buffer -buffer_cell $sram_delay_buffer -load_pins [list [sta::db_to_sta_pin [$head findITerm A]]] \
