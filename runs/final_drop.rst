@@ -69,7 +69,9 @@ corner pairs, and the clock check passed (skew 0.147 ns, memory lead
 0.349 ns). On both revisions the reset X-check, the shift through all 16
 chains (17,752 and 18,629 flops) and the clock-gating check passed.
 ``scripts/compare_revisions.py`` found the final drop's die, 341 signal pins
-in order and 11 macros equal to the base's. Flat timing and the clock check
+in order and 11 macros equal to the base's. (Sign-off's frozen check has since
+taken over the die and pins, and the script is now
+``scripts/compare_macros.py``, which compares the memories alone.) Flat timing and the clock check
 were not run on the final drop.
 
 CI (``make check``, both revisions side by side) passed on a clean clone of

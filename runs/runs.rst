@@ -1,10 +1,10 @@
 Run table
 =========
 
-Each row is one run of the base revision that decided something. WNS, TNS
-and hold are at the slow corner for setup and the fast corner for hold, in
-ns; area is the standard-cell area in mm2. Records of the runs are beside
-this table.
+Each row is one run that decided something, of the base revision unless the
+stage names the final drop. WNS, TNS and hold are at the slow corner for
+setup and the fast corner for hold, in ns; area is the standard-cell area in
+mm2. Records of the runs are beside this table.
 
 =====  =======  ==============================  ==========  =====  ======  =====  ========  =====  ======  ===============================
 run    commit   stage reached                   WNS         TNS    hold    ovfl   DRC       area   cells   record
@@ -21,9 +21,15 @@ R3     4462828  GDS, flow's extraction          +0.253      0.00   +0.110  0    
 S3     7df7c8f  whole sign-off, SIGNOFF PASS    +0.348      0.00   +0.121  0      0 / 0     2.41   152k    second_signoff.rst
 S4     8b07ae9  whole sign-off, SIGNOFF PASS    +0.348      0.00   +0.121  0      0 / 0     2.41   152k    final_drop.rst
 F1     964c147  final drop, whole sign-off      +0.222      0.00   +0.097  0      0 / 1     2.58   166k    final_drop.rst
+F2     27001e4  final drop, SIGNOFF PASS        +0.226      0.00   +0.092  0      0 / 0     2.58   166k    closure.rst
+D1     27001e4  base, drc alone                 n/a         n/a    n/a     n/a    0 / 0     n/a    n/a     closure.rst
+S5     76f11f8  whole sign-off, SIGNOFF PASS    +0.460      0.00   +0.123  0      0 / 0     2.41   151k    release_1_0.rst
+F3     76f11f8  final drop, SIGNOFF PASS        +0.340      0.00   +0.097  0      0 / 0     2.60   167k    release_1_0.rst
+@@NEWROWS@@
 =====  =======  ==============================  ==========  =====  ======  =====  ========  =====  ======  ===============================
 
-In S1, S3, S4 and F1 the DRC column gives router markers and then the kit deck's markers;
+In the sign-off runs the DRC column gives router markers and then the kit
+deck's markers;
 its area and cells are as placed and routed (sign-off's ``cell_area_um2`` and
 ``placed_cells``, fill left out). R1 ran on the first netlist before the grid
 and row fixes, with the stage scripts not yet committed; its area is the
@@ -31,5 +37,7 @@ synthesized figure.
 S2 was stopped once it had shown the scan outputs' missing buffers, and its
 slack is the flow's. S3 ran on the layout of R3, whose inputs it shares.
 S4 and F1 are the base and the final drop on the RTL with the revision
-package. B4, a repeat of the base's bench checks on the final bench, is
+package. F2 is the final drop after the memory pin strip fix, and D1 the drc
+check alone on the base of the same commit. S5 and F3 are ``make signoff`` on
+a clean checkout of release 1.0, after the memory clock fix. B4, a repeat of the base's bench checks on the final bench, is
 described in ``final_drop.rst``.

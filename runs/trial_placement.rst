@@ -33,7 +33,7 @@ builds eleven general complex multipliers across its lanes and exchange. The
 phase correction needs sixteen real 16 by 16 products. So the block is about
 40% above the plan's estimate of cells, while its cell area of 1.92 mm2 is the
 requirement's 1.9 mm2. ``LANES`` stays at 4: the specification's throughput of
-one A-line every 128 cycles (a locked goal) needs four lanes, and two lanes
+one A-line every 128 cycles needs four lanes, and two lanes
 would halve the multipliers but keep the delay-line flops, which leaves the
 block about 25 to 30% smaller rather than 40%. Nothing was padded or cut. The
 block as placed is off the planned 106,000 instances, as the figures below
