@@ -25,7 +25,8 @@ F2     27001e4  final drop, SIGNOFF PASS        +0.226      0.00   +0.092  0    
 D1     27001e4  base, drc alone                 n/a         n/a    n/a     n/a    0 / 0     n/a    n/a     closure.rst
 S5     76f11f8  whole sign-off, SIGNOFF PASS    +0.460      0.00   +0.123  0      0 / 0     2.41   151k    release_1_0.rst
 F3     76f11f8  final drop, SIGNOFF PASS        +0.340      0.00   +0.097  0      0 / 0     2.60   167k    release_1_0.rst
-@@NEWROWS@@
+L1     76f11f8  release run, SIGNOFF PASS       +0.460      0.00   +0.123  0      0 / 0     2.41   151k    release_1_0.rst
+L2     76f11f8  final drop, release, PASS       +0.340      0.00   +0.097  0      0 / 0     2.60   167k    release_1_0.rst
 =====  =======  ==============================  ==========  =====  ======  =====  ========  =====  ======  ===============================
 
 In the sign-off runs the DRC column gives router markers and then the kit
@@ -39,5 +40,6 @@ slack is the flow's. S3 ran on the layout of R3, whose inputs it shares.
 S4 and F1 are the base and the final drop on the RTL with the revision
 package. F2 is the final drop after the memory pin strip fix, and D1 the drc
 check alone on the base of the same commit. S5 and F3 are ``make signoff`` on
-a clean checkout of release 1.0, after the memory clock fix. B4, a repeat of the base's bench checks on the final bench, is
+a clean checkout of release 1.0, after the memory clock fix, and L1 and L2
+the release runs (``--release``) on the same layouts. B4, a repeat of the base's bench checks on the final bench, is
 described in ``final_drop.rst``.
