@@ -63,8 +63,11 @@ final drop  DEF 60c906d593a6b071120471944285b52c9df9317baa3293c902a6b99f53242b17
 ==========  ====================================================================
 
 The working checkout rebuilt both DEF and GDS files with the same hashes
-before the release, so a rebuild repeats them byte for byte (the GDS has had
-no dates since commit 9966e83).
+before the release, and so did CI (``.ci/run``, that is ``make check`` with
+both revisions side by side) on a clean clone of commit aef03ac with an empty
+home folder afterwards, which passed in 16.9 minutes. A rebuild therefore
+repeats both layouts byte for byte (the GDS has had no dates since commit
+9966e83).
 
 Figures against the previous whole runs
 ---------------------------------------
