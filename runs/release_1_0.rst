@@ -99,7 +99,8 @@ Hand-off
 ``build/handoff/``, after checking the four timing models of each against its
 abstract. Each manifest names commit 76f11f8 "with uncommitted changes": the
 one change was ``runs/signoff.csv``, which ``--record`` had just written and
-which was committed afterwards as it stood.
+which was committed afterwards as it stood. The two revisions' LEF abstracts
+are equal line for line apart from the pins' antenna figures.
 
 What failed or went unchecked
 -----------------------------
