@@ -44,7 +44,7 @@ setup slack, func slow             +0.348 ns            +0.222 ns              >
 hold slack, func fast              +0.121 ns            +0.097 ns              >= 0
 setup slack, shift slow            +6.920 ns            +5.712 ns              >= 0
 static IR drop, VDD and VSS        0.20%, 0.16%         0.16%, 0.15%           2%
-power (typical corner)             400.7 mW, workload   395.8 mW, roll-off run (recorded)
+power (typical corner)             400.7 mW, workload   395.8 mW, roll-off     (recorded)
 cells synthesized, placed          134,565, 151,697     149,419, 166,432       212,000 planned
 cell area as placed                2.408 mm2            2.582 mm2
 utilization entering placement     58.5%                63.2%                  58%, 63%

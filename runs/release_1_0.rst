@@ -114,8 +114,8 @@ What failed or went unchecked
   has. They were stopped, and the release was started again from a fresh
   clone, which is the run recorded here.
 - The kit's extra DRC rules are left out of both releases, as the command
-  does for a release of over 10,000 cells. The section below gives the one
-  run of them on each release GDS.
+  does for a release of over 10,000 cells. One run of them on each release
+  GDS did not finish in 85 minutes and was stopped (see below).
 - Density was not checked, since the block carries no fill. The SRAM macros
   are black boxes to DRC and LVS.
 - Of the RTL-to-layout equivalence's compare points, 1,852 of 56,729 (base)
@@ -129,4 +129,8 @@ After the release runs, the drc check alone ran once on each revision's
 release GDS with the extra rules on (X1 and X2: ``signoff run
 signoff/NAME_extra_rules.toml --only drc -j 2`` with their own ``--out``),
 both started at 02:13, side by side, and outside CI and ``make signoff``.
-Their outcome is not yet recorded here.
+Neither finished. The main rule decks in each run ended by 02:55, but the
+kit's extra-rules deck, which runs flat on one core, had written no result
+after 85 minutes (about 10 GB each), and both runs were stopped at 03:46 so
+that the release could land. The extra rules therefore remain unchecked on
+both revisions.

@@ -6,28 +6,30 @@ stage names the final drop. WNS, TNS and hold are at the slow corner for
 setup and the fast corner for hold, in ns; area is the standard-cell area in
 mm2. Records of the runs are beside this table.
 
-=====  =======  ==============================  ==========  =====  ======  =====  ========  =====  ======  ===============================
-run    commit   stage reached                   WNS         TNS    hold    ovfl   DRC       area   cells   record
-=====  =======  ==============================  ==========  =====  ======  =====  ========  =====  ======  ===============================
-P1     aeb2b6d  placement (first floorplan)     -1.29       -83.3  n/a     n/a    n/a       1.92   128k    trial_placement.rst
-P3     aeb2b6d  placement (pins, second list)   -0.57       -26.1  n/a     n/a    n/a       1.92   128k    trial_placement.rst
-P5     aeb2b6d  placement (capture flops)       -0.02       -0.03  n/a     n/a    n/a       1.92   128k    trial_placement.rst
-P6     a168a19  placement (aim 88%)             +0.08       0.00   n/a     n/a    n/a       2.01   135k    trial_placement.rst
-R1     (none)   detailed routing, GDS           n/a         n/a    n/a     0      1,448     1.92   128k    first_signoff.rst
-R2     4028b73  GDS, flow's extraction          +0.279      0.00   +0.082  0      0         2.01   135k    first_signoff.rst
-S1     7f0a99f  whole sign-off                  +0.180      0.00   +0.081  0      0 / 2,587 2.38   151k    first_signoff.rst
-S2     f5285c3  whole sign-off, stopped at 20'  +0.251      0.00   +0.096  0      n/a       n/a    n/a      second_signoff.rst
-R3     4462828  GDS, flow's extraction          +0.253      0.00   +0.110  0      0         2.41   152k    second_signoff.rst
-S3     7df7c8f  whole sign-off, SIGNOFF PASS    +0.348      0.00   +0.121  0      0 / 0     2.41   152k    second_signoff.rst
-S4     8b07ae9  whole sign-off, SIGNOFF PASS    +0.348      0.00   +0.121  0      0 / 0     2.41   152k    final_drop.rst
-F1     964c147  final drop, whole sign-off      +0.222      0.00   +0.097  0      0 / 1     2.58   166k    final_drop.rst
-F2     27001e4  final drop, SIGNOFF PASS        +0.226      0.00   +0.092  0      0 / 0     2.58   166k    closure.rst
-D1     27001e4  base, drc alone                 n/a         n/a    n/a     n/a    0 / 0     n/a    n/a     closure.rst
-S5     76f11f8  whole sign-off, SIGNOFF PASS    +0.460      0.00   +0.123  0      0 / 0     2.41   151k    release_1_0.rst
-F3     76f11f8  final drop, SIGNOFF PASS        +0.340      0.00   +0.097  0      0 / 0     2.60   167k    release_1_0.rst
-L1     76f11f8  release run, SIGNOFF PASS       +0.460      0.00   +0.123  0      0 / 0     2.41   151k    release_1_0.rst
-L2     76f11f8  final drop, release, PASS       +0.340      0.00   +0.097  0      0 / 0     2.60   167k    release_1_0.rst
-=====  =======  ==============================  ==========  =====  ======  =====  ========  =====  ======  ===============================
+===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
+run  commit   stage reached                   WNS     TNS    hold    ovfl  DRC        area  cells  record
+===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
+P1   aeb2b6d  placement (first floorplan)     -1.29   -83.3  n/a     n/a   n/a        1.92  128k   trial_placement.rst
+P3   aeb2b6d  placement (pins, second list)   -0.57   -26.1  n/a     n/a   n/a        1.92  128k   trial_placement.rst
+P5   aeb2b6d  placement (capture flops)       -0.02   -0.03  n/a     n/a   n/a        1.92  128k   trial_placement.rst
+P6   a168a19  placement (aim 88%)             +0.08   0.00   n/a     n/a   n/a        2.01  135k   trial_placement.rst
+R1   (none)   detailed routing, GDS           n/a     n/a    n/a     0     1,448      1.92  128k   first_signoff.rst
+R2   4028b73  GDS, flow's extraction          +0.279  0.00   +0.082  0     0          2.01  135k   first_signoff.rst
+S1   7f0a99f  whole sign-off                  +0.180  0.00   +0.081  0     0 / 2,587  2.38  151k   first_signoff.rst
+S2   f5285c3  whole sign-off, stopped at 20'  +0.251  0.00   +0.096  0     n/a        n/a   n/a    second_signoff.rst
+R3   4462828  GDS, flow's extraction          +0.253  0.00   +0.110  0     0          2.41  152k   second_signoff.rst
+S3   7df7c8f  whole sign-off, SIGNOFF PASS    +0.348  0.00   +0.121  0     0 / 0      2.41  152k   second_signoff.rst
+S4   8b07ae9  whole sign-off, SIGNOFF PASS    +0.348  0.00   +0.121  0     0 / 0      2.41  152k   final_drop.rst
+F1   964c147  final drop, whole sign-off      +0.222  0.00   +0.097  0     0 / 1      2.58  166k   final_drop.rst
+F2   27001e4  final drop, SIGNOFF PASS        +0.226  0.00   +0.092  0     0 / 0      2.58  166k   closure.rst
+D1   27001e4  base, drc alone                 n/a     n/a    n/a     n/a   0 / 0      n/a   n/a    closure.rst
+S5   76f11f8  whole sign-off, SIGNOFF PASS    +0.460  0.00   +0.123  0     0 / 0      2.41  151k   release_1_0.rst
+F3   76f11f8  final drop, SIGNOFF PASS        +0.340  0.00   +0.097  0     0 / 0      2.60  167k   release_1_0.rst
+L1   76f11f8  release run, SIGNOFF PASS       +0.460  0.00   +0.123  0     0 / 0      2.41  151k   release_1_0.rst
+L2   76f11f8  final drop, release, PASS       +0.340  0.00   +0.097  0     0 / 0      2.60  167k   release_1_0.rst
+X1   76f11f8  extra DRC rules, stopped 85'    n/a     n/a    n/a     n/a   n/a        n/a   n/a    release_1_0.rst
+X2   76f11f8  final drop, extra rules, same   n/a     n/a    n/a     n/a   n/a        n/a   n/a    release_1_0.rst
+===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
 
 In the sign-off runs the DRC column gives router markers and then the kit
 deck's markers;
@@ -41,5 +43,6 @@ S4 and F1 are the base and the final drop on the RTL with the revision
 package. F2 is the final drop after the memory pin strip fix, and D1 the drc
 check alone on the base of the same commit. S5 and F3 are ``make signoff`` on
 a clean checkout of release 1.0, after the memory clock fix, and L1 and L2
-the release runs (``--release``) on the same layouts. B4, a repeat of the base's bench checks on the final bench, is
+the release runs (``--release``) on the same layouts. X1 and X2 ran the
+kit's extra DRC rules on the release layouts and were stopped unfinished. B4, a repeat of the base's bench checks on the final bench, is
 described in ``final_drop.rst``.
