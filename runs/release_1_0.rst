@@ -105,10 +105,13 @@ are equal line for line apart from the pins' antenna figures.
 What failed or went unchecked
 -----------------------------
 
-- The first attempt at this release, at commit 9966e83, was stopped before
-  its first sign-off run ended, when the clock check found the final drop's
-  memory clock lead at 0.247 ns (``runs/closure.rst``). A second attempt at
-  76f11f8 lost its base sign-off run after about 15 minutes to the machine's
+- Three earlier attempts at this release were stopped. The first, at
+  commit ba1539f, was stopped during its base sign-off run, when two builds
+  of one DEF were found to give GDS files that differed in their dates
+  (fixed in 9966e83). The second, at 9966e83, was stopped before its first
+  sign-off run ended, when the clock check found the final drop's memory
+  clock lead at 0.247 ns (``runs/closure.rst``). The third, at 76f11f8, lost
+  its base sign-off run after about 15 minutes to the machine's
   out-of-memory killer: two runs of the kit's extra DRC rules had been
   started beside it, and together they took more memory than the machine
   has. They were stopped, and the release was started again from a fresh
