@@ -2,6 +2,7 @@
 
 DESIGN    ?= coypu_demod
 RTL_LIST  ?= rtl/files_base.f
+RTL_DIR   ?= rtl
 RTL_FILES ?= $(shell sed -e 's/#.*//' $(RTL_LIST) 2>/dev/null)
 BUILD     ?= build/$(DESIGN)
 DESIGN_JSON ?= design.json
@@ -60,7 +61,7 @@ $(SCAN_DIR)/$(DESIGN)_%.v: $(BUILD)/%.def scripts/write_netlist.tcl
 # Chain trace, then a shift through every chain with the traced lengths
 scan-chains-%: $(SCAN_DIR)/$(DESIGN)_%.v scripts/scan_chains.py
 	python3 scripts/scan_chains.py $< --cells $(SCAN_CELLS) \
-	  --table $(SCAN_DIR)/$*_chains.hex --report $(SCAN_DIR)/$*_chains.txt
+	  --table $(SCAN_DIR)/$*_chains.hex --report $(SCAN_DIR)/$*_chains.txt --order $(SCAN_DIR)/$*_order.txt
 
 scan-shift-%: scan-chains-% $(SCAN_BENCH)
 	$(SIMULATE) $(SCAN_DIR)/$(DESIGN)_$*.v $(SCAN_BENCH) --top scan_shift_tb \
@@ -85,7 +86,9 @@ GATING_BENCH       = $(shell python3 -c 'import json; print(*json.load(open("$(D
 GATING_RUNS       := test=gaps,part=1 test=tables test=resets test=regs
 GATING_MUTANT_RUN := test=tables
 GATING_MUTANTS    := $(sort $(wildcard tests/clock_gating/mutants/*.patch))
-GATING_SIMULATE    = $(SIMULATE) --build-threads 4 $(1) $(GATING_BENCH) $(GATING_FILES) -I. --top $(GATING_TOP) $(2)
+GATING_BENCH_OPTIONS = $(shell python3 -c 'import json, shlex; b = json.load(open("$(DESIGN_JSON)"))["bench"]; \
+                       print(*[shlex.quote("-I" + i) for i in b["inc"]], *[shlex.quote("-D" + d) for d in b["defines"]])')
+GATING_SIMULATE    = $(SIMULATE) --build-threads 4 $(1) $(GATING_BENCH) $(GATING_FILES) -I. $(GATING_BENCH_OPTIONS) --top $(GATING_TOP) $(2)
 
 .PHONY: check-gating
 
@@ -117,13 +120,13 @@ check-gating: $(RTL_LIST) $(RTL_FILES) $(DESIGN_JSON) $(GATING_FILES) $(GATING_M
 	  gate=$$(sed -n 's/^Gate: //p' $$patch); \
 	  echo "check-gating: $$name, $$plusargs, expecting $$gate"; \
 	  mkdir -p $$copy; \
-	  cp -r rtl $$copy/; \
+	  cp -r $(RTL_DIR) $$copy/rtl; \
 	  if [ -z "$$gate" ] || ! patch -s -p1 -d $$copy < $$patch; then \
 	    echo "check-gating: $$patch names no gate or does not apply"; \
 	    failed=1; \
 	    continue; \
 	  fi; \
-	  rtl=$$(sed -e 's/#.*//' -e "s|^rtl/|$$copy/rtl/|" $(RTL_LIST)); \
+	  rtl=$$(sed -e 's/#.*//' -e "s|^$(RTL_DIR)/|$$copy/rtl/|" $(RTL_LIST)); \
 	  $(call GATING_SIMULATE,$$rtl,$$plusargs) > $$log 2>&1 || true; \
 	  caught=$$(grep '^CLOCK GATING FAIL at ' $$log || true); \
 	  if [ -n "$$caught" ]; then echo "$$caught"; fi; \
@@ -136,5 +139,52 @@ check-gating: $(RTL_LIST) $(RTL_FILES) $(DESIGN_JSON) $(GATING_FILES) $(GATING_M
 	  echo "CHECK-GATING PASS: $(words $(GATING_RUNS)) clean runs, $(words $(GATING_MUTANTS)) mutants caught"; \
 	else \
 	  echo "CHECK-GATING FAIL"; \
+	  exit 1; \
+	fi
+
+# ECO 1 against release 1.0: the curve reset run of the patched testbench must
+# pass on the patched RTL and fail on the final drop of release 1.0, whose
+# curve registers reset to 0. The greps ask for the curve registers, the ID and
+# zeroed depth samples, so a build error or a crash never passes.
+ECO_CHECK_DIR      := $(BUILD)/eco_sees_change
+ECO_CHECK_RUN      := +test=unity_reset
+ECO_RELEASE_LIST   ?= rtl/files_rolloff.f
+ECO_CHECK_BENCH     = $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["files"])')
+ECO_CHECK_SIMULATE  = $(SIMULATE) --build-threads 4 $(1) $(ECO_CHECK_BENCH) -I$(ECO_SRC)/tests/cases \
+                      -DCASES_DIR='"$(ECO_SRC)/tests/cases"' --top coypu_demod_tb $(ECO_CHECK_RUN)
+
+.PHONY: check-eco-sees-change
+
+check-eco-sees-change: $(RTL_LIST) $(RTL_FILES) $(DESIGN_JSON) $(ECO_RELEASE_LIST)
+	@test -n "$(ECO)" || { echo "check-eco-sees-change: run it with REVISION=rolloff_eco1"; exit 1; }
+	rm -rf $(ECO_CHECK_DIR)
+	mkdir -p $(ECO_CHECK_DIR)
+	@echo "check-eco-sees-change: $(ECO_CHECK_RUN) on the patched RTL"
+	$(call ECO_CHECK_SIMULATE,$(RTL_FILES)) > $(ECO_CHECK_DIR)/patched.log 2>&1 || true
+	@echo "check-eco-sees-change: $(ECO_CHECK_RUN) on the RTL of $(ECO_RELEASE_LIST)"
+	$(call ECO_CHECK_SIMULATE,$(shell sed -e 's/#.*//' $(ECO_RELEASE_LIST))) > $(ECO_CHECK_DIR)/release.log 2>&1 || true
+	@failed=0; \
+	log=$(ECO_CHECK_DIR)/patched.log; \
+	if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log; then \
+	  echo "check-eco-sees-change: patched RTL: BENCH PASS"; \
+	else \
+	  grep -iE 'error|bench fail' $$log | head -5 || true; \
+	  echo "check-eco-sees-change: the patched RTL did not pass, see $$log"; \
+	  failed=1; \
+	fi; \
+	log=$(ECO_CHECK_DIR)/release.log; \
+	curves=$$(grep -cE '^ERROR at .*: ROLLOFF_CURVE\[[0-9]+\] after power-up read 0x00000000, expected 0x00004000$$' $$log || true); \
+	ids=$$(grep -cE '^ERROR at .*: ID read 0x434f4401, which is neither revision$$' $$log || true); \
+	zeroed=$$(grep -cE '^ERROR at .*, curve as reset\)\): [0-9]+ beats differ, first at .*, got I 0 Q 0$$' $$log || true); \
+	grep -m 1 -E 'curve as reset\)\): [0-9]+ beats differ' $$log || true; \
+	echo "check-eco-sees-change: release RTL: $$curves curve registers read 0, $$ids ID mismatches, $$zeroed A-lines zeroed"; \
+	if [ "$$curves" != 16 ] || [ "$$ids" != 1 ] || [ "$$zeroed" -lt 1 ] || ! tail -n 1 $$log | grep -q '^BENCH FAIL: '; then \
+	  echo "check-eco-sees-change: the release RTL did not fail on the curve reset value, see $$log"; \
+	  failed=1; \
+	fi; \
+	if [ $$failed -eq 0 ]; then \
+	  echo "CHECK-ECO-SEES-CHANGE PASS"; \
+	else \
+	  echo "CHECK-ECO-SEES-CHANGE FAIL"; \
 	  exit 1; \
 	fi
