@@ -2,13 +2,28 @@
 
 DESIGN    := coypu_demod
 
-# Revision: base, or rolloff for the final drop. Each has its own file list,
-# sign-off configuration, bench description and build folder.
+# Revision: base, rolloff for the final drop, or rolloff_eco1 for the final
+# drop after ECO 1. Each has its own file list, sign-off configuration, bench
+# description and build folder.
 REVISION  ?= base
 CONFIG    := $(if $(filter base,$(REVISION)),$(DESIGN),$(DESIGN)_$(REVISION))
-RTL_LIST  := rtl/files_$(REVISION).f
 DESIGN_JSON := $(if $(filter base,$(REVISION)),design.json,design_$(REVISION).json)
+ifeq ($(REVISION),rolloff_eco1)
+# ECO 1 patches a copy of the final drop's sources (rtl, tb, model and
+# tests/cases) under its build folder, and changes its routed database
+ECO       := 1
+ECO_SRC   := build/$(CONFIG)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+RTL_DIR   := $(ECO_SRC)/rtl
+RTL_LIST  := $(ECO_SRC)/files_$(REVISION).f
+export FLOW_REVISION := rolloff
+export FLOW_BUILD_DIR := $(CURDIR)/build/$(CONFIG)
+else
+ECO       :=
+RTL_DIR   := rtl
+RTL_LIST  := rtl/files_$(REVISION).f
 export FLOW_REVISION := $(REVISION)
+endif
 FUNC_SDC  := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 THREADS   := 8
@@ -50,6 +65,36 @@ EQ_DIR    := $(BUILD)/equivalence
 
 RTL_FILES  = $(shell sed -e 's/#.*//' $(RTL_LIST) 2>/dev/null)
 
+# The patched copy of ECO 1: the released sources, then each patch of eco/
+# in turn. Its file list names the copy's RTL. The copy is built aside and
+# only files whose content changed are replaced, so that a change to a test
+# patch does not start synthesis again.
+ifneq ($(ECO),)
+ECO_SOURCES := rtl/files_rolloff.f $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)
+$(RTL_LIST): $(ECO_PATCHES) $(ECO_SOURCES)
+	test -n "$(ECO_PATCHES)"
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new/tests $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC).new/
+	cp -r tests/cases $(ECO_SRC).new/tests/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch; \
+	done
+	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/files_rolloff.f > $(ECO_SRC).new/$(notdir $@)
+	rsync -rc --delete --exclude '__pycache__' $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+
+# The patched model against the patched test data
+.PHONY: check-eco-model
+check-eco-model: $(RTL_LIST)
+	cd $(ECO_SRC) && python3 model/test_model.py
+	cd $(ECO_SRC) && python3 model/gen_cases.py --check
+
+.PHONY: eco-source
+eco-source: $(RTL_LIST)
+endif
+
 include tools/tools.mk
 
 SHELL := /bin/bash
@@ -79,6 +124,7 @@ CTS_COMMON  := $(FLOW_COMMON) flow/corners.tcl
 
 .PHONY: floorplan place cts route finish gds picture views check-floorplan early
 
+ifeq ($(ECO),)
 $(LAYOUT)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(FUNC_SDC)
 	mkdir -p $(LAYOUT)/logs
 	$(PNR) -log $(LAYOUT)/logs/1_floorplan.log flow/floorplan.tcl
@@ -100,6 +146,24 @@ $(LAYOUT)/5_2_route.odb: flow/route.tcl $(CTS_COMMON) $(LAYOUT)/4_cts.odb
 
 $(LAYOUT)/5_3_fill.odb: flow/fill.tcl $(CTS_COMMON) $(LAYOUT)/5_2_route.odb
 	$(PNR) -log $(LAYOUT)/logs/5_3_fill.log flow/fill.tcl
+else
+# ECO 1 takes the final drop's routed database of release 1.0 ('make
+# REVISION=rolloff gds' builds it) to a routed and filled database of its own,
+# which the timing ECO and the finish stage then take as any revision's
+ECO_START := build/$(DESIGN)_rolloff
+ECO_CHANGES := $(LAYOUT)/eco1/changes.tcl
+
+$(ECO_CHANGES): scripts/eco_patch.py $(NETLIST) $(ECO_START)/6_final.v
+	mkdir -p $(dir $@)
+	python3 scripts/eco_patch.py --start $(ECO_START)/6_final.v --netlist $(NETLIST) \
+	  --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --prefix eco1_ --out $@ --report $(LAYOUT)/eco1/cone.txt
+
+$(LAYOUT)/5_3_fill.odb: flow/eco1.tcl $(CTS_COMMON) $(ECO_CHANGES) $(ECO_START)/6_final.odb
+	mkdir -p $(LAYOUT)/logs
+	ECO_START_ODB=$(ECO_START)/6_final.odb ECO_CHANGES=$(ECO_CHANGES) \
+	  $(PNR) -log $(LAYOUT)/logs/5_3_eco1.log flow/eco1.tcl
+endif
 
 $(LAYOUT)/5_4_eco.odb: flow/eco.tcl $(CTS_COMMON) $(LAYOUT)/5_3_fill.odb
 	$(PNR) -log $(LAYOUT)/logs/5_4_eco.log flow/eco.tcl
@@ -140,12 +204,18 @@ cts: $(LAYOUT)/4_cts.odb
 route: $(LAYOUT)/5_2_route.odb
 finish: $(LAYOUT)/6_final.def
 gds: $(LAYOUT)/6_final.gds
-picture: $(LAYOUT)/4_place.png $(LAYOUT)/6_final.png
+picture: $(if $(ECO),,$(LAYOUT)/4_place.png) $(LAYOUT)/6_final.png
 
-# Floorplan and scan targets, entering placement and placed
+# Floorplan and scan targets, entering placement and placed. ECO 1 keeps
+# the final drop's floorplan and placement, so its routed layout is checked.
+ifeq ($(ECO),)
 check-floorplan: $(LAYOUT)/4_place.odb
 	CHECK_DEF=$(LAYOUT)/3_pdn.def $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_DEF=$(LAYOUT)/4_place.def $(OPENROAD) scripts/check_floorplan.tcl
+else
+check-floorplan: $(LAYOUT)/6_final.def
+	CHECK_DEF=$(LAYOUT)/6_final.def $(OPENROAD) scripts/check_floorplan.tcl
+endif
 
 # Constraints and taps on the placed layout
 early: $(LAYOUT)/4_place.odb
@@ -174,8 +244,14 @@ check: check-model check-pin-table
 	case $$status in 1) echo "check: the base revision failed";; 2) echo "check: the final drop failed";; 3) echo "check: both revisions failed";; esac; \
 	test $$status -eq 0
 	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
+	$(MAKE) REVISION=rolloff_eco1 check-eco
 
 check-revision: check-function check-gating gds views check-floorplan early check-layout equivalence equivalence-routed
+
+# ECO 1 once the final drop is built: the patched model and bench, the run
+# that tells it from release 1.0, and the ECO stage through the GDS
+.PHONY: check-eco
+check-eco: check-eco-model check-function check-eco-sees-change gds check-floorplan check-eco-chains check-layout
 
 # Pin order page of the integration notes, from the committed pin order on
 # the die fixed at RTL freeze
@@ -215,13 +291,14 @@ signoff:
 	$(MAKE) REVISION=base signoff-revision
 	$(MAKE) REVISION=rolloff signoff-revision
 	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
+	$(MAKE) REVISION=rolloff_eco1 signoff-revision
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release applies the
 # release bars
 SIGNOFF_FLAGS ?=
 signoff-revision: gds picture views check-floorplan
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) xcheck scan-routed check-gating flat-timing check-clocks
+	$(MAKE) xcheck scan-routed check-gating flat-timing check-clocks $(if $(ECO),check-eco-chains equivalence-routed)
 # Flat timing of the routed netlist against sign-off's figures
 # Needs a whole sign-off run of the same layout first (its report.json and
 # parasitics/CORNER.spef); a missing or stale input fails the target.
@@ -269,6 +346,7 @@ HANDOFF_DIR := build/handoff
 handoff:
 	$(MAKE) REVISION=base handoff-revision
 	$(MAKE) REVISION=rolloff handoff-revision
+	$(MAKE) REVISION=rolloff_eco1 handoff-revision
 
 handoff-revision: views $(LAYOUT)/6_final_pg.v scripts/handoff.py
 	python3 scripts/handoff.py --revision $(REVISION) --config signoff/$(CONFIG).toml \
@@ -276,3 +354,20 @@ handoff-revision: views $(LAYOUT)/6_final_pg.v scripts/handoff.py
 
 $(LAYOUT)/6_final_pg.v: flow/handoff.tcl $(CTS_COMMON) $(LAYOUT)/6_final.def
 	$(PNR) -log $(LAYOUT)/logs/6_handoff.log flow/handoff.tcl
+
+# ECO 1's scan chains against the final drop's of release 1.0: the same
+# chains, each with its flops in the same order
+ifneq ($(ECO),)
+.PHONY: check-eco-chains
+$(SCAN_DIR)/start_6_final.v: $(ECO_START)/6_final.def scripts/write_netlist.tcl
+	mkdir -p $(SCAN_DIR)
+	rm -f $@
+	$(call WRITE_NETLIST,$<,$@) > $(SCAN_DIR)/write_start.log 2>&1 || { cat $(SCAN_DIR)/write_start.log; exit 1; }
+	test -s $@
+
+check-eco-chains: scan-chains-$(ROUTED_STAGE) $(SCAN_DIR)/start_6_final.v
+	python3 scripts/scan_chains.py $(SCAN_DIR)/start_6_final.v --cells $(SCAN_CELLS) \
+	  --report $(SCAN_DIR)/start_chains.txt --order $(SCAN_DIR)/start_order.txt
+	diff -q $(SCAN_DIR)/start_order.txt $(SCAN_DIR)/$(ROUTED_STAGE)_order.txt
+	@echo "check-eco-chains: $$(wc -l < $(SCAN_DIR)/start_order.txt) scan flops in the same chains and order as release 1.0"
+endif

@@ -511,6 +511,9 @@ foreach inst [concat $register_flops $core_flops] {
   }
 }
 
+# Hold repair may put delay cells into a routed layout's chains
+set scan_path_cells [concat $buffer_cells sg13g2_dlygate4sd*]
+
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -535,7 +538,7 @@ proc scan_loads {net} {
       set through_gate [expr {[string match "${::scan_out_port}_gate_*" [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend found $iterm
-      } elseif {$through_gate || [matches_any [[$inst getMaster] getName] $::buffer_cells]} {
+      } elseif {$through_gate || [matches_any [[$inst getMaster] getName] $::scan_path_cells]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]

@@ -454,6 +454,7 @@ def main():
     parser.add_argument("--cells", nargs="+", required=True, help="Verilog models of the kit's cells and macros")
     parser.add_argument("--table", help="write chain lengths and inversions for the shift testbench")
     parser.add_argument("--report", help="write the chain report here too")
+    parser.add_argument("--order", help="write every chain's flops in shift order")
     arguments = parser.parse_args()
 
     print("scan chains: reading %s" % arguments.netlist, flush=True)
@@ -503,6 +504,14 @@ def main():
     if arguments.report:
         with open(arguments.report, "w") as report:
             report.write("\n".join(lines + ["error: " + e for e in errors]) + "\n")
+
+    # Write the flops of each chain in order
+    if arguments.order:
+        with open(arguments.order, "w") as order:
+            for chain in chains:
+                for place, flop in enumerate(chain["flops"]):
+                    order.write("%d %d %s\n" % (chain["index"], place, flop))
+        print("scan chains: wrote %s" % arguments.order)
 
     # Write the table for the shift testbench
     if arguments.table:
