@@ -294,7 +294,9 @@ the value in the table, and the register-side reset changes none.
      - [31:0]
      - ID
      - 0x434F_4400
-     - 0x434F_4401 in the final drop, bit 0 shows the roll-off
+     - 0x434F_4401 in the final drop of release 1.0 and 0x434F_4403 after
+       ECO 1. Bit 0 shows the roll-off, bit 1 that the curve resets to
+       unity gain.
    * - 0x04
      - ``CTRL``
      - RW
@@ -492,9 +494,10 @@ the value in the table, and the register-side reset changes none.
      - RW
      - [15:0]
      - BASE
-     - 0
+     - 16384
      - Final drop only, unsigned, 16384 is 1.0. The whole register reads 0
-       and ignores writes in the base.
+       and ignores writes in the base. BASE reset to 0 in the final drop
+       of release 1.0.
    * -
      -
      -
@@ -502,6 +505,12 @@ the value in the table, and the register-side reset changes none.
      - SLOPE
      - 0
      - Signed
+
+After a core reset each ``ROLLOFF_CURVE`` register of the final drop reads
+0x0000_4000, so an A-line whose roll-off is enabled before the curve is loaded
+leaves the block unchanged. In the final drop of release 1.0 the registers
+reset to 0, and such an A-line leaves as zeros with no error bit set; ECO 1
+changed that, and the ``ID`` register tells the two apart.
 
 After a core reset ``STATUS`` reads 0x0000_0002. The settings in ``CTRL`` and
 ``FOLD`` apply to A-lines whose start is accepted after the write, while

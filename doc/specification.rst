@@ -369,6 +369,12 @@ supplies an unsigned ``BASE`` (16384 is 1.0) and a signed ``SLOPE``, and
 
 where ``clamp_u16`` clamps to the range 0 to 65535.
 
+A core reset sets every curve register to ``BASE`` = 16384 and ``SLOPE`` = 0,
+the unity curve, which returns every sample unchanged until a curve is
+loaded. This is ECO 1 of the final drop. In release 1.0 the registers reset
+to 0, which gave an A-line with the roll-off enabled before loading a gain of
+0. The ``ID`` register reads 0x434F_4403 after ECO 1 and 0x434F_4401 before.
+
 The four stages of ``rolloff`` are the segment select with the slope product,
 the gain's interpolation and clamp (16384 for an A-line without the roll-off,
 which returns every sample unchanged), the products of the gain's low and high
