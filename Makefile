@@ -15,6 +15,7 @@ ECO       := 1
 ECO_SRC   := build/$(CONFIG)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 RTL_DIR   := $(ECO_SRC)/rtl
+XCHECK_BENCH := $(ECO_SRC)/tests/xcheck/xcheck_tb.sv
 RTL_LIST  := $(ECO_SRC)/files_$(REVISION).f
 export FLOW_REVISION := rolloff
 export FLOW_BUILD_DIR := $(CURDIR)/build/$(CONFIG)
@@ -70,13 +71,13 @@ RTL_FILES  = $(shell sed -e 's/#.*//' $(RTL_LIST) 2>/dev/null)
 # only files whose content changed are replaced, so that a change to a test
 # patch does not start synthesis again.
 ifneq ($(ECO),)
-ECO_SOURCES := rtl/files_rolloff.f $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)
+ECO_SOURCES := rtl/files_rolloff.f $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/* tests/xcheck/*)
 $(RTL_LIST): $(ECO_PATCHES) $(ECO_SOURCES)
 	test -n "$(ECO_PATCHES)"
 	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new/tests $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC).new/
-	cp -r tests/cases $(ECO_SRC).new/tests/
+	cp -r tests/cases tests/xcheck $(ECO_SRC).new/tests/
 	for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; \
 	  patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch; \
@@ -84,6 +85,9 @@ $(RTL_LIST): $(ECO_PATCHES) $(ECO_SOURCES)
 	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/files_rolloff.f > $(ECO_SRC).new/$(notdir $@)
 	rsync -rc --delete --exclude '__pycache__' $(ECO_SRC).new/ $(ECO_SRC)/
 	rm -rf $(ECO_SRC).new
+
+$(XCHECK_BENCH): $(RTL_LIST)
+	test -f $@
 
 # The patched model against the patched test data
 .PHONY: check-eco-model
