@@ -19,7 +19,7 @@ SIMULATE     := poppy sim -f tools/sim_kit.f --threads 4
 WRITE_NETLIST = LAYOUT_DEF=$(1) LAYOUT_NETLIST=$(2) laypnr -exit scripts/write_netlist.tcl
 
 XCHECK_DIR   := $(BUILD)/xcheck
-XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
+XCHECK_BENCH ?= tests/xcheck/xcheck_tb.sv
 SCAN_DIR     := $(BUILD)/scan
 SCAN_BENCH   := tests/scan/scan_shift_tb.sv
 SCAN_CELLS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
