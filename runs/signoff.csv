@@ -39,3 +39,24 @@ coypu_demod_rolloff,setup_slack_ns,0.340071
 coypu_demod_rolloff,synth_cells,149419
 coypu_demod_rolloff,timed_endpoints,77748
 coypu_demod_rolloff,wire_length_um,6.66715e+06
+coypu_demod_rolloff_eco1,bench_cycles_per_aline,128
+coypu_demod_rolloff_eco1,bench_latency_cycles,302
+coypu_demod_rolloff_eco1,bench_rolloff_from_ns,249763
+coypu_demod_rolloff_eco1,bench_rolloff_to_ns,267681
+coypu_demod_rolloff_eco1,bench_workload_from_ns,116263
+coypu_demod_rolloff_eco1,bench_workload_to_ns,143781
+coypu_demod_rolloff_eco1,cell_area_um2,2.59712e+06
+coypu_demod_rolloff_eco1,core_area_um2,4.84044e+06
+coypu_demod_rolloff_eco1,die_area_um2,5.48058e+06
+coypu_demod_rolloff_eco1,die_aspect_ratio,1.98124
+coypu_demod_rolloff_eco1,excepted_endpoints,3060
+coypu_demod_rolloff_eco1,exceptions,18
+coypu_demod_rolloff_eco1,hold_slack_ns,0.096971
+coypu_demod_rolloff_eco1,latency_spread_cycles,0
+coypu_demod_rolloff_eco1,max_delays_ns,51.25
+coypu_demod_rolloff_eco1,period_ns,6.25
+coypu_demod_rolloff_eco1,power_mw,396.649
+coypu_demod_rolloff_eco1,setup_slack_ns,0.028784
+coypu_demod_rolloff_eco1,synth_cells,148134
+coypu_demod_rolloff_eco1,timed_endpoints,77748
+coypu_demod_rolloff_eco1,wire_length_um,6.67087e+06
