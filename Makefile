@@ -235,27 +235,34 @@ include tools/checks.mk
 CI_OUT := build/signoff/ci_$(CONFIG)
 CI_LOGS := build/ci
 
-# Both revisions run side by side, each with its own build folder, and
-# their logs are printed whole once both have ended
+# Both revisions and ECO 1's function checks run side by side, each with its
+# own build folder, and their logs are printed whole once all have ended.
+# ECO 1's layout then follows from the final drop's.
 check: check-model check-pin-table
 	mkdir -p $(CI_LOGS)
 	$(MAKE) REVISION=base check-revision > $(CI_LOGS)/base.log 2>&1 & base=$$!; \
 	$(MAKE) REVISION=rolloff check-revision > $(CI_LOGS)/rolloff.log 2>&1 & rolloff=$$!; \
+	$(MAKE) REVISION=rolloff_eco1 check-eco-function > $(CI_LOGS)/rolloff_eco1.log 2>&1 & eco=$$!; \
 	status=0; \
 	wait $$base || status=1; \
 	wait $$rolloff || status=$$((status + 2)); \
-	cat $(CI_LOGS)/base.log $(CI_LOGS)/rolloff.log; \
-	case $$status in 1) echo "check: the base revision failed";; 2) echo "check: the final drop failed";; 3) echo "check: both revisions failed";; esac; \
+	wait $$eco || status=$$((status + 4)); \
+	cat $(CI_LOGS)/base.log $(CI_LOGS)/rolloff.log $(CI_LOGS)/rolloff_eco1.log; \
+	test $$((status & 1)) -eq 0 || echo "check: the base revision failed"; \
+	test $$((status & 2)) -eq 0 || echo "check: the final drop failed"; \
+	test $$((status & 4)) -eq 0 || echo "check: ECO 1's function checks failed"; \
 	test $$status -eq 0
 	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
-	$(MAKE) REVISION=rolloff_eco1 check-eco
+	$(MAKE) REVISION=rolloff_eco1 check-eco-layout
 
 check-revision: check-function check-gating gds views check-floorplan early check-layout equivalence equivalence-routed
 
-# ECO 1 once the final drop is built: the patched model and bench, the run
-# that tells it from release 1.0, and the ECO stage through the GDS
-.PHONY: check-eco
-check-eco: check-eco-model check-function check-eco-sees-change gds check-floorplan check-eco-chains check-layout
+# ECO 1: the patched model and bench and the run that tells it from release
+# 1.0, then the ECO stage on the final drop's layout through the GDS
+.PHONY: check-eco check-eco-function check-eco-layout
+check-eco: check-eco-function check-eco-layout
+check-eco-function: check-eco-model check-function check-eco-sees-change
+check-eco-layout: gds check-floorplan check-eco-chains check-layout equivalence-routed
 
 # Pin order page of the integration notes, from the committed pin order on
 # the die fixed at RTL freeze
