@@ -154,3 +154,7 @@ The project's own checks passed on the same layout: ``make
 REVISION=rolloff_eco1 xcheck scan-routed check-gating check-clocks
 check-floorplan check-eco-chains equivalence-routed``, the chains with all
 18,629 flops in release 1.0's order.
+
+Run E2, ``make signoff`` on a fresh clone of release 1.1 (commit 0ed436c),
+rebuilt the same layout byte for byte and gave the same figures, with the
+lock and the record compared (``release_1_1.rst``).
