@@ -29,6 +29,14 @@ L1   76f11f8  release run, SIGNOFF PASS       +0.460  0.00   +0.123  0     0 / 0
 L2   76f11f8  final drop, release, PASS       +0.340  0.00   +0.097  0     0 / 0      2.60  167k   release_1_0.rst
 X1   76f11f8  extra DRC rules, stopped 85'    n/a     n/a    n/a     n/a   n/a        n/a   n/a    release_1_0.rst
 X2   76f11f8  final drop, extra rules, same   n/a     n/a    n/a     n/a   n/a        n/a   n/a    release_1_0.rst
+E1   9d413a5  ECO 1, SIGNOFF PASS             +0.029  0.00   +0.097  0     0 / 0      2.60  167k   eco1.rst
+X3   76f11f8  final drop, extra rules, done   n/a     n/a    n/a     n/a   n/a / 0    n/a   n/a    release_1_1.rst
+S6   0ed436c  whole sign-off, SIGNOFF PASS    +0.460  0.00   +0.123  0     0 / 0      2.41  151k   release_1_1.rst
+F4   0ed436c  final drop, SIGNOFF PASS        +0.340  0.00   +0.097  0     0 / 0      2.60  167k   release_1_1.rst
+E2   0ed436c  ECO 1, SIGNOFF PASS             +0.029  0.00   +0.097  0     0 / 0      2.60  167k   release_1_1.rst
+L3   0ed436c  release run, SIGNOFF PASS       +0.460  0.00   +0.123  0     0 / 0      2.41  151k   release_1_1.rst
+L4   0ed436c  final drop, release, PASS       +0.340  0.00   +0.097  0     0 / 0      2.60  167k   release_1_1.rst
+L5   0ed436c  ECO 1, release, PASS            +0.029  0.00   +0.097  0     0 / 0      2.60  167k   release_1_1.rst
 ===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
 
 In the sign-off runs the DRC column gives router markers and then the kit
@@ -44,5 +52,8 @@ package. F2 is the final drop after the memory pin strip fix, and D1 the drc
 check alone on the base of the same commit. S5 and F3 are ``make signoff`` on
 a clean checkout of release 1.0, after the memory clock fix, and L1 and L2
 the release runs (``--release``) on the same layouts. X1 and X2 ran the
-kit's extra DRC rules on the release layouts and were stopped unfinished. B4, a repeat of the base's bench checks on the final bench, is
+kit's extra DRC rules on the release layouts and were stopped unfinished;
+X3 ran them alone on the final drop's release layout to the end. E1 is ECO 1's
+first whole run, and S6, F4 and E2 are ``make signoff`` on a fresh clone of
+release 1.1, with L3 to L5 its release runs. B4, a repeat of the base's bench checks on the final bench, is
 described in ``final_drop.rst``.
