@@ -6,7 +6,7 @@ include = [
   "signoff/coypu_demod_sources.toml",
 ]
 design = "design.json"
-patience = 3
+patience = 12
 
 [files]
 synth = "build/coypu_demod/synth/coypu_demod.v"
