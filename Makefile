@@ -2,23 +2,34 @@
 
 DESIGN    := coypu_demod
 
-# Revision: base, rolloff for the final drop, or rolloff_eco1 for the final
-# drop after ECO 1. Each has its own file list, sign-off configuration, bench
-# description and build folder.
+# Revision: base, rolloff for the final drop, rolloff_eco1 for the final
+# drop after ECO 1, or rolloff_compact for ECO 1's netlist laid out afresh in
+# the compact derivative's smaller die. Each has its own sign-off
+# configuration, bench description and build folder.
 REVISION  ?= base
 CONFIG    := $(if $(filter base,$(REVISION)),$(DESIGN),$(DESIGN)_$(REVISION))
 DESIGN_JSON := $(if $(filter base,$(REVISION)),design.json,design_$(REVISION).json)
-ifeq ($(REVISION),rolloff_eco1)
+ECO_CONFIG := $(DESIGN)_rolloff_eco1
+ifneq ($(filter rolloff_eco1 rolloff_compact,$(REVISION)),)
 # ECO 1 patches a copy of the final drop's sources (rtl, tb, model and
-# tests/cases) under its build folder, and changes its routed database
-ECO       := 1
-ECO_SRC   := build/$(CONFIG)/src
+# tests/cases) under its build folder. The compact derivative takes the same
+# patched copy and ECO 1's synthesis.
+ECO_SRC   := build/$(ECO_CONFIG)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 RTL_DIR   := $(ECO_SRC)/rtl
 XCHECK_BENCH := $(ECO_SRC)/tests/xcheck/xcheck_tb.sv
-RTL_LIST  := $(ECO_SRC)/files_$(REVISION).f
+RTL_LIST  := $(ECO_SRC)/files_rolloff_eco1.f
+endif
+ifeq ($(REVISION),rolloff_eco1)
+# ECO 1 changes the final drop's routed database
+ECO       := 1
 export FLOW_REVISION := rolloff
 export FLOW_BUILD_DIR := $(CURDIR)/build/$(CONFIG)
+else ifeq ($(REVISION),rolloff_compact)
+# The derivative runs every layout stage on ECO 1's netlist
+ECO       :=
+export FLOW_REVISION := rolloff_compact
+export FLOW_NETLIST := $(CURDIR)/build/$(ECO_CONFIG)/synth/$(DESIGN).v
 else
 ECO       :=
 RTL_DIR   := rtl
@@ -60,7 +71,7 @@ SIGNOFF    := signoff run signoff/$(CONFIG).toml
 
 # Build folders
 BUILD     := build/$(CONFIG)
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(if $(ECO_SRC),build/$(ECO_CONFIG),$(BUILD))/synth
 NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
 EQ_DIR    := $(BUILD)/equivalence
 
@@ -70,7 +81,7 @@ RTL_FILES  = $(shell sed -e 's/#.*//' $(RTL_LIST) 2>/dev/null)
 # in turn. Its file list names the copy's RTL. The copy is built aside and
 # only files whose content changed are replaced, so that a change to a test
 # patch does not start synthesis again.
-ifneq ($(ECO),)
+ifneq ($(ECO_SRC),)
 ECO_SOURCES := rtl/files_rolloff.f $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/* tests/xcheck/*)
 $(RTL_LIST): $(ECO_PATCHES) $(ECO_SOURCES)
 	test -n "$(ECO_PATCHES)"
@@ -240,22 +251,40 @@ CI_LOGS := build/ci
 # ECO 1's layout then follows from the final drop's.
 check: check-model check-pin-table
 	mkdir -p $(CI_LOGS)
+	$(MAKE) REVISION=rolloff_eco1 eco-source
 	$(MAKE) REVISION=base check-revision > $(CI_LOGS)/base.log 2>&1 & base=$$!; \
 	$(MAKE) REVISION=rolloff check-revision > $(CI_LOGS)/rolloff.log 2>&1 & rolloff=$$!; \
 	$(MAKE) REVISION=rolloff_eco1 check-eco-function > $(CI_LOGS)/rolloff_eco1.log 2>&1 & eco=$$!; \
+	$(MAKE) REVISION=rolloff_compact check-compact > $(CI_LOGS)/rolloff_compact.log 2>&1 & compact=$$!; \
 	status=0; \
 	wait $$base || status=1; \
 	wait $$rolloff || status=$$((status + 2)); \
 	wait $$eco || status=$$((status + 4)); \
-	cat $(CI_LOGS)/base.log $(CI_LOGS)/rolloff.log $(CI_LOGS)/rolloff_eco1.log; \
+	wait $$compact || status=$$((status + 8)); \
+	cat $(CI_LOGS)/base.log $(CI_LOGS)/rolloff.log $(CI_LOGS)/rolloff_eco1.log $(CI_LOGS)/rolloff_compact.log; \
 	test $$((status & 1)) -eq 0 || echo "check: the base revision failed"; \
 	test $$((status & 2)) -eq 0 || echo "check: the final drop failed"; \
 	test $$((status & 4)) -eq 0 || echo "check: ECO 1's function checks failed"; \
+	test $$((status & 8)) -eq 0 || echo "check: the compact derivative failed"; \
 	test $$status -eq 0
 	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
 	$(MAKE) REVISION=rolloff_eco1 check-eco-layout
+	$(MAKE) check-release-hashes
 
 check-revision: check-function check-gating gds views check-floorplan early check-layout equivalence equivalence-routed
+
+# The compact derivative: its flow through detailed routing on ECO 1's
+# netlist, the floorplan check, the early sign-off run on its placed layout
+# and its pin order page. Its function checks are ECO 1's.
+.PHONY: check-compact check-compact-pins
+check-compact: route check-floorplan early check-compact-pins
+
+# The released layouts rebuilt byte for byte: their DEF and GDS against the
+# hashes of release 1.1
+RELEASE_HASHES := runs/release_hashes.sha256
+.PHONY: check-release-hashes
+check-release-hashes:
+	sha256sum --strict -c $(RELEASE_HASHES)
 
 # ECO 1: the patched model and bench and the run that tells it from release
 # 1.0, then the ECO stage on the final drop's layout through the GDS
@@ -276,6 +305,26 @@ check-pin-table:
 	mkdir -p build
 	$(PIN_TABLE) --out build/pin_order.rst
 	diff -q doc/pin_order.rst build/pin_order.rst
+
+# The derivative's pin order page, from the pins that its floorplan spread
+COMPACT_PIN_TABLE = python3 scripts/pin_table.py $(LAYOUT)/pin_order.tcl --width 3295.2 --height 1508.22 \
+	--source "the compact derivative's floorplan" --title "Coypu-DEMOD Compact Derivative Pin Order" \
+	--intro "The compact derivative has these {total} signal pins, in the released order along the same edges."
+
+doc/pin_order_compact.rst: $(LAYOUT)/1_floorplan.odb scripts/pin_table.py
+	$(COMPACT_PIN_TABLE) --out $@
+
+check-compact-pins: $(LAYOUT)/1_floorplan.odb scripts/pin_table.py
+	$(COMPACT_PIN_TABLE) --out $(LAYOUT)/pin_order.rst
+	diff -q doc/pin_order_compact.rst $(LAYOUT)/pin_order.rst
+
+# Congestion picture of the global routes after the clock tree
+.PHONY: congestion
+congestion: $(LAYOUT)/congestion/congestion.png
+
+$(LAYOUT)/congestion/congestion.png: $(LAYOUT)/4_cts.odb scripts/congestion_guides.tcl scripts/congestion_picture.py
+	$(PNR) -log $(LAYOUT)/logs/congestion.log scripts/congestion_guides.tcl
+	$(PYTHON_EXE) scripts/congestion_picture.py $(LAYOUT)/congestion --out $@ --summary $(LAYOUT)/congestion/summary.txt
 
 check-model:
 	python3 model/test_model.py
@@ -303,13 +352,14 @@ signoff:
 	$(MAKE) REVISION=rolloff signoff-revision
 	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
 	$(MAKE) REVISION=rolloff_eco1 signoff-revision
+	$(MAKE) REVISION=rolloff_compact signoff-revision
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release applies the
 # release bars
 SIGNOFF_FLAGS ?=
 signoff-revision: gds picture views check-floorplan
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) xcheck scan-routed check-gating flat-timing check-clocks $(if $(ECO),check-eco-chains equivalence-routed)
+	$(MAKE) xcheck scan-routed check-gating flat-timing check-clocks $(if $(ECO),check-eco-chains) $(if $(ECO_SRC),equivalence-routed)
 # Flat timing of the routed netlist against sign-off's figures
 # Needs a whole sign-off run of the same layout first (its report.json and
 # parasitics/CORNER.spef); a missing or stale input fails the target.
@@ -358,6 +408,7 @@ handoff:
 	$(MAKE) REVISION=base handoff-revision
 	$(MAKE) REVISION=rolloff handoff-revision
 	$(MAKE) REVISION=rolloff_eco1 handoff-revision
+	$(MAKE) REVISION=rolloff_compact handoff-revision
 
 handoff-revision: views $(LAYOUT)/6_final_pg.v scripts/handoff.py
 	python3 scripts/handoff.py --revision $(REVISION) --config signoff/$(CONFIG).toml \

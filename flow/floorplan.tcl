@@ -58,6 +58,29 @@ foreach zone $zones {
   puts [format "floorplan: netlist zone %-8s %.6f um2" $zone $zone_area($zone)]
 }
 
+# Measure the roll-off's cells apart, where the netlist holds them
+set rolloff_area_cells 0.0
+if {$rolloff_in_netlist} {
+  set zone_patterns $zone_of_cell
+  set zone_of_cell {}
+  foreach pattern $rolloff_cells {
+    lappend zone_of_cell $pattern rolloff
+  }
+  lappend zone_of_cell {*}$zone_patterns
+  dict for {inst zone} [cell_zones $block] {
+    if {$zone ne "rolloff"} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]]} {
+      set master [$db findMaster [dict get $scan_twins [$master getName]]]
+    }
+    set rolloff_area_cells [expr {$rolloff_area_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set zone_of_cell $zone_patterns
+  puts [format "floorplan: roll-off cells %.0f um2 of the east zone's" $rolloff_area_cells]
+}
+
 # Size everything below from the base's netlist, so that both revisions get
 # the same macros, zones and pins in the frozen outline
 if {$floorplan_zone_areas ne {}} {
@@ -199,7 +222,11 @@ foreach row [list $south_row $north_row] {
 # Size the roll-off room at the east edge, between the edge rows' halos
 set band_bottom [expr {$h_tp + $macro_halo}]
 set band_top [expr {$core_height - $h_tp - $macro_halo}]
-set rolloff_area [expr {$rolloff_share * $cell_area / $rolloff_utilization}]
+if {$rolloff_in_netlist} {
+  set rolloff_area [expr {$rolloff_area_cells / $rolloff_utilization}]
+} else {
+  set rolloff_area [expr {$rolloff_share * $cell_area / $rolloff_utilization}]
+}
 set rolloff_width [snap [expr {$rolloff_area / ($band_top - $band_bottom)}] $site_width]
 
 # Put the phase spine against the roll-off room, both spines on the centre line
@@ -224,12 +251,19 @@ proc blocked_rects {placement} {
   return $rects
 }
 
-# Share out the placeable area by the cells of the final drop, roll-off in the east
-set final_area [expr {$cell_area * (1.0 + $rolloff_share)}]
-foreach zone $zones {
-  dict set shares $zone [expr {$zone_area($zone) / $final_area}]
+# Share out the placeable area by the cells of the final drop, roll-off in the
+# east: the base's cells and the roll-off's share, or the netlist's own cells
+if {$rolloff_in_netlist} {
+  foreach zone $zones {
+    dict set shares $zone [expr {$zone_area($zone) / $cell_area}]
+  }
+} else {
+  set final_area [expr {$cell_area * (1.0 + $rolloff_share)}]
+  foreach zone $zones {
+    dict set shares $zone [expr {$zone_area($zone) / $final_area}]
+  }
+  dict set shares east [expr {($zone_area(east) + $rolloff_share * $cell_area) / $final_area}]
 }
-dict set shares east [expr {($zone_area(east) + $rolloff_share * $cell_area) / $final_area}]
 
 # Centre the lane spine in the lanes zone, and size the zones again around it
 set lane_x [lindex [dict get $placement [lindex $lanes 0]] 0]
@@ -356,10 +390,132 @@ set_io_pin_constraint -pin_names $upper -region [format "right:%.2f-%.2f" \
 set_io_pin_constraint -pin_names $east_other -region [format "right:%.2f-%.2f" \
   [expr {$core_margin_y + $band_bottom}] [expr {$core_margin_y + $band_top}]]
 
+# Spread the pins of a pin order made on another die over this one: each
+# keeps its edge and its place in the order along that edge. On the west and
+# east edges the heights map piecewise linearly between the same landmarks of
+# both floorplans (the south row's halo, the spine and the north row's halo),
+# snapped to the tracks. A pin that lands closer to the one before than the
+# pin spacing (or than in the order's die, if closer there) moves up to keep
+# it, and then each pin moves down as far as it must to stay under the next
+# landmark and the pin above. North pins keep their x.
+proc spread_pins {source written} {
+  lassign $::pin_order_die old_width old_height
+  set die_width [expr {$::core_width + 2 * $::core_margin_x}]
+  set die_height [expr {$::core_height + 2 * $::core_margin_y}]
+  if {abs($old_width - $die_width) > 0.001} {
+    error "floorplan: pins spread from a die $old_width um wide onto one $die_width um wide"
+  }
+  set old_core [expr {$old_height - 2 * $::core_margin_y}]
+  set old_spine [snap [expr {$old_core / 2.0}] $::row_height]
+  set m $::core_margin_y
+  set bottom [expr {$::h_tp + $::macro_halo}]
+  set from [list 0.0 [expr {$m + $bottom}] [expr {$m + $old_spine}] \
+    [expr {$m + $old_core - $::h_tp - $::macro_halo}] $old_height]
+  set to [list 0.0 [expr {$m + $bottom}] [expr {$m + $::spine_y}] \
+    [expr {$m + $::band_top}] $die_height]
+  set pitch $::track_pitch_y
+
+  # Read the order
+  set handle [open $source]
+  set lines [split [read $handle] \n]
+  close $handle
+  set pins {}
+  foreach line $lines {
+    if {![string match "place_pin *" $line]} {
+      continue
+    }
+    if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$} \
+        $line -> name layer x y w h]} {
+      error "floorplan: unread line in [file tail $source]: $line"
+    }
+    if {$x < 1.0} {
+      set edge west
+    } elseif {$x > $old_width - 1.0} {
+      set edge east
+    } elseif {$y > $old_height - 1.0} {
+      set edge north
+    } else {
+      error "floorplan: pin $name of [file tail $source] is on no edge that is kept"
+    }
+    lappend pins [list $edge $y $name $layer $x $w $h]
+  }
+
+  set placed {}
+  foreach edge {west east} {
+    set on_edge [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $edge]]
+    set last {}
+    set last_old {}
+    set spread {}
+    foreach pin $on_edge {
+      lassign $pin edge y name layer x w h
+      set new_y {}
+      for {set i 0} {$i < [llength $from] - 1} {incr i} {
+        set y1 [lindex $from $i]
+        set y2 [lindex $from [expr {$i + 1}]]
+        if {$y >= $y1 && $y <= $y2} {
+          set t [expr {($y - $y1) / ($y2 - $y1)}]
+          set new_y [expr {[lindex $to $i] + $t * ([lindex $to [expr {$i + 1}]] - [lindex $to $i])}]
+          break
+        }
+      }
+      set new_y [expr {round($new_y / $pitch) * $pitch}]
+      if {$last ne {}} {
+        set new_y [expr {max($new_y, $last + min($y - $last_old, $::pin_spacing_tracks * $pitch))}]
+      }
+      lappend spread [list $name $layer $x $new_y $w $h $y]
+      set last $new_y
+      set last_old $y
+    }
+
+    # Then down from the north: each pin stays a track under the next
+    # landmark above it and at the spacing under the pin above it
+    set next {}
+    for {set i [expr {[llength $spread] - 1}]} {$i >= 0} {incr i -1} {
+      lassign [lindex $spread $i] name layer x new_y w h y
+      foreach old_mark $from new_mark $to {
+        if {$old_mark > $y} {
+          set new_y [expr {min($new_y, $new_mark - $pitch)}]
+          break
+        }
+      }
+      if {$next ne {}} {
+        set new_y [expr {min($new_y, [lindex $next 0] - min([lindex $next 1] - $y, $::pin_spacing_tracks * $pitch))}]
+      }
+      if {$new_y > $die_height - $::pin_corner_keepout || $new_y < $::pin_corner_keepout} {
+        error [format "floorplan: pin %s spread to %.2f um, in a corner keep-out" $name $new_y]
+      }
+      lset spread $i 3 $new_y
+      set next [list $new_y $y]
+    }
+    foreach pin $spread {
+      lappend placed [lrange $pin 0 5]
+    }
+  }
+  foreach pin [lsearch -all -inline -index 0 $pins north] {
+    lassign $pin edge y name layer x w h
+    lappend placed [list $name $layer $x [expr {$die_height - ($old_height - $y)}] $w $h]
+  }
+
+  set handle [open $written w]
+  puts $handle "# Pins of [file tail $source] spread over a die of [format %.2f $die_width] x [format %.2f $die_height] um"
+  puts $handle "# Written by flow/floorplan.tcl; the order along each edge is the source's."
+  puts $handle ""
+  foreach pin [lsort -index 0 $placed] {
+    lassign $pin name layer x y w h
+    set command [format "place_pin -pin_name {%s} -layer %s -location {%.3f %.3f} -pin_size {%s %s}" $name $layer $x $y $w $h]
+    puts $handle $command
+    eval $command
+  }
+  close $handle
+}
+
 # Place the pins, none on the south edge. Once the order is frozen, every
 # revision takes the base's pins from the file, because place_pins orders
 # them by the netlist in hand.
-if {$pin_order_file ne {}} {
+if {$pin_order_file ne {} && $pin_spread} {
+  spread_pins $pin_order_file [file join $build_dir pin_order.tcl]
+  puts "floorplan: pins of [file tail $pin_order_file] spread over the die"
+} elseif {$pin_order_file ne {}} {
   source $pin_order_file
   puts "floorplan: pins placed from [file tail $pin_order_file]"
 } else {

@@ -1,15 +1,18 @@
 # Layout settings
 
-# Design and revision: the base, or the final drop with roll-off (rolloff)
+# Design and revision: the base, the final drop with roll-off (rolloff), or
+# the compact derivative (rolloff_compact), which lays out the final drop's
+# netlist after ECO 1 in a smaller die with settings of its own
 set design coypu_demod
 set revision base
 if {[info exists ::env(FLOW_REVISION)]} {
   set revision $::env(FLOW_REVISION)
 }
-if {$revision ni {base rolloff}} {
+if {$revision ni {base rolloff rolloff_compact}} {
   error "settings: unknown revision $revision"
 }
 set config_name [expr {$revision eq "base" ? $design : "${design}_$revision"}]
+set release_revision [expr {$revision eq "base" ? "base" : "rolloff"}]
 
 # Inputs
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
@@ -60,7 +63,7 @@ set filler_cells {sg13g2_fill_* sg13g2_decap_*}
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
-set utilization_target [dict get {base 0.58 rolloff 0.63} $revision]
+set utilization_target [dict get {base 0.58 rolloff 0.63} $release_revision]
 set utilization_tolerance 0.01
 set aspect_ratio 2.0
 
@@ -79,6 +82,10 @@ set core_frozen {3275.04 1640.52}
 # Pin order of the base's signed-off layout, written by scripts/pin_order.py;
 # empty places the pins by the constraints of the floorplan
 set pin_order_file [file join $flow_root flow pin_order.tcl]
+# Die of that pin order; on another die the pins keep their edges and order
+# and are spread over it (pin_spread below)
+set pin_order_die {3295.2 1663.2}
+set pin_spread 0
 
 set floorplan_zone_areas {
   west     323556.5088
@@ -124,7 +131,11 @@ set zone_default west
 # Floorplan: roll-off room at the east edge
 set rolloff_share 0.08
 set rolloff_utilization 0.63
-set rolloff_max_density [dict get {base 25 rolloff {}} $revision]
+set rolloff_max_density [dict get {base 25 rolloff {}} $release_revision]
+# The revisions size the room from the base's cells; with the roll-off in the
+# netlist in hand, its cells are measured and the room sized from them
+set rolloff_in_netlist 0
+set rolloff_cells {u_rolloff.*}
 
 # Floorplan: tracks on the cells' grid
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -198,3 +209,12 @@ set zone_utilization_max_placed [expr {$utilization_target + 0.17}]
 set utilization_max_placed [expr {$utilization_target + 0.08}]
 set channel_cover_min 0.9
 set scan_enable_fanout_max 8
+
+# Per-zone utilization ceilings of the floorplan check, by zone; empty holds
+# every zone to the bounds above
+set zone_utilization_ceilings {}
+
+# The compact derivative: its outline, zones, channels and pins
+if {$revision eq "rolloff_compact"} {
+  source [file join [file dirname [info script]] settings_compact.tcl]
+}

@@ -288,7 +288,7 @@ set derived [expr {$macro_area + $halo_area + $channel_area + $cell_area / $util
 set aspect [expr {$core_width / $core_height}]
 figure aspect_ratio [format %.3f $aspect]
 verdict "aspect ratio" [expr {abs($aspect - $aspect_ratio) <= $aspect_ratio_tolerance}] \
-  [format "%.3f, target %.1f within %.1f" $aspect $aspect_ratio $aspect_ratio_tolerance]
+  [format "%.3f, target %g within %g" $aspect $aspect_ratio $aspect_ratio_tolerance]
 if {$core_frozen ne {}} {
   lassign $core_frozen frozen_width frozen_height
   verdict outline [expr {abs($core_width - $frozen_width) < 0.01 && abs($core_height - $frozen_height) < 0.01}] \
@@ -311,11 +311,17 @@ dict for {inst zone} $zone_of {
     dict set zone_cells $zone [expr {[dict get $zone_cells $zone] + [dict get $cell_size $inst]}]
   }
 }
-set final_area [expr {$cell_area * (1.0 + $rolloff_share)}]
-foreach zone $zones {
-  dict set shares $zone [expr {[dict get $zone_cells $zone] / $final_area}]
+if {$rolloff_in_netlist} {
+  foreach zone $zones {
+    dict set shares $zone [expr {[dict get $zone_cells $zone] / $cell_area}]
+  }
+} else {
+  set final_area [expr {$cell_area * (1.0 + $rolloff_share)}]
+  foreach zone $zones {
+    dict set shares $zone [expr {[dict get $zone_cells $zone] / $final_area}]
+  }
+  dict set shares east [expr {([dict get $zone_cells east] + $rolloff_share * $cell_area) / $final_area}]
 }
-dict set shares east [expr {([dict get $zone_cells east] + $rolloff_share * $cell_area) / $final_area}]
 set relative [lmap box $blocked {
   lassign $box x1 y1 x2 y2
   list [expr {$x1 - $core_x1}] [expr {$y1 - $core_y1}] [expr {$x2 - $core_x1}] [expr {$y2 - $core_y1}]
@@ -334,8 +340,12 @@ if {$placed} {
     }
   }
 }
-set zone_limit [expr {$placed ? $zone_utilization_max_placed : $zone_utilization_max_entry}]
 foreach zone $zones {
+  set zone_limit [expr {$placed ? $zone_utilization_max_placed : $zone_utilization_max_entry}]
+  if {[dict exists $zone_utilization_ceilings $zone]} {
+    lassign [dict get $zone_utilization_ceilings $zone] entry_ceiling placed_ceiling
+    set zone_limit [expr {$placed ? $placed_ceiling : $entry_ceiling}]
+  }
   lassign [dict get $bounds $zone] begin end
   set area [columns_area_between $columns $begin $end]
   set load [dict get [expr {$placed ? $zone_placed : $zone_cells}] $zone]
