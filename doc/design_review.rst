@@ -178,3 +178,73 @@ against 340, the port budgets with the port flops at the pins, the routing
 capacity of the exchange gap and the grid's IR margin. The SRAM read paths
 close at about +0.3 ns only with the early SRAM clock branch and at about
 -0.06 ns without it.
+
+The compact derivative
+======================
+
+Before the derivative's layout, one reviewer who was given the requirements
+and the plan's section on the compact derivative worked its budgets against
+the released design. Rows C1 to C4 come from that review, and their fixes are
+in the specification's section on the compact derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The outline was derived at exactly 72% with no margin: 2.47 mm² of
+       cells gives a 4.997 mm² die against the 5.0 mm² cap, so a synthesis
+       1.2% larger or 0.02 mm² more channel blockage breaks the cap, and one
+       2% smaller gives an aspect over 2.2.
+     - high
+     - The die cap is the target. The outline is fixed once at the
+       derivative's first synthesis a little under the cap (4.970 mm², 393
+       rows), and utilization is its result (72.5% in run C0).
+     - The derivation in the specification from run C0; sign-off's
+       ``die_area_um2`` and ``die_aspect_ratio`` goals in run C1; the
+       floorplan check's utilization and outline in ``make
+       REVISION=rolloff_compact check-floorplan``, in CI.
+   * - C2
+     - The requirements fix one outline and pin placement for both
+       revisions, so the derivative, with a shorter outline and moved pins,
+       had no requirement of its own.
+     - high
+     - The specification states the derivative's requirement: die at most
+       5.0 mm², aspect 1.8 to 2.2, pins on the same edges in the same order
+       with positions free, every other target unchanged. The two revisions
+       keep theirs.
+     - The derivative's ``[frozen]`` table keeps ``ports`` and
+       ``pin_order`` against the final drop's release DEF (sign-off's frozen
+       check, run C1); the floorplan check's pin edges.
+   * - C3
+     - The height lost is uneven: under the transform's macro stack the
+       bands lose about 16% of their height against 10% in the west, so lane
+       logic at 63% reaches about 75% there.
+     - medium
+     - Zone shares come from each zone's placeable area at the new height
+       and the netlist's measured cell area, and each zone has its own
+       utilization ceiling, lowest for the lanes and exchange zones.
+     - The floorplan check's per-zone utilization, entering placement and
+       placed, in CI (71.5% entering and 72.4 to 74.2% placed in run C0);
+       the congestion picture of run C0 at global routing.
+   * - C4
+     - Sizing the channels inside the shared floorplan scripts would change
+       the released DEF, and the south row has only about 55 µm to spare at
+       3.275 mm.
+     - medium
+     - The channels start at the released widths and widen only on measured
+       overflow (none in run C0). The derivative's outline, zones, room and
+       pins are in ``flow/settings_compact.tcl``; the shared scripts take
+       new branches only when those settings ask.
+     - ``make check-release-hashes`` in CI and in the release run, which
+       compares the released DEF and GDS with release 1.1's hashes.
+
+The reviewer also found sound the east edge's 130 pins at about 11.5 µm
+pitch, the north pin window, the north-south routing supply against demand,
+the east roll-off room, and the memories' clock lead, without which the
+slowest two-port read keeps only about 0.2 ns.

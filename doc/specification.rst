@@ -896,6 +896,127 @@ maximum placement density of 25% in the base so that the roll-off logic of the
 final drop lands beside the output flops in the same outline. It is sized to
 hold 8% of the cell area at 63% utilization.
 
+Compact derivative
+------------------
+
+The compact derivative is the final drop after ECO 1 laid out afresh for a
+chip that takes only the final drop. Its netlist is the synthesis of ECO 1's
+patched RTL, so its function, registers, ``ID`` (0x434F_4403), latency of
+exactly 302 cycles and 128 cycles per A-line are ECO 1's, and its bench is
+ECO 1's. The base and the final drop keep their own outline, pins and 58% and
+63%; what this section states holds for the derivative alone.
+
+Its requirement: a die of at most 5.0 mm² with an aspect of 1.8 to 2.2 and
+the long axis west to east, which replaces the released outline and nothing
+else. Its pins keep their edges (none on the south edge) and their released
+order along each edge, with their positions spread over the shorter west and
+east edges. Every other target holds unchanged: the clocks, the 190 ps setup
+and 50 ps hold uncertainty, 5% OCV, the port budgets, the ``func`` and
+``shift`` modes, Metal1 to Metal5 for signals, 2% static drop per rail, DRC,
+LVS and the bench bars.
+
+The derivation is from the derivative's first synthesis (ECO 1's netlist,
+148,134 cells) and its first floorplan, run C0, measured by
+``scripts/check_floorplan.tcl`` under the definition of utilization above.
+The core keeps the released width of 3275.04 µm, so that the south row keeps
+its 2.89 mm of macros and its three channels at the released width, and the
+north row and the north pins keep their places. The outline was fixed once, a
+little under the cap, at 393 rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Run C0
+   * - Standard cells entering placement (scan twins)
+     - 2.437 mm²
+   * - Macros, halos and channel blockages
+     - 1.050, 0.319 and 0.087 mm²
+   * - Core
+     - 3275.04 × 1485.54 µm (4.865 mm²)
+   * - Placeable area
+     - 3.364 mm²
+   * - Utilization entering placement
+     - 72.5%
+   * - Die, with the released margins
+     - 3295.20 × 1508.22 µm (4.970 mm², aspect 2.185)
+
+Utilization is the result of that outline, not a target that sizes it: a
+synthesis 1% larger still fits the die, where sizing the core at exactly 72%
+would leave no margin under the cap. An aspect nearer 2.0 (a core about
+3.15 mm wide) would need a macro off the south row, whose 2.89 mm of macros
+leave too little room for three channels of at least 20 µm in that width. The
+south row follows the data flow (window memory, lane 0, unwrap banks 0 and
+1), and moving any of them north or onto a spine would put its pins away from
+the logic that it serves, so the derivative keeps the row and takes the
+aspect of 2.185.
+
+The lost height is not shared evenly. Under the lane spine the south and
+north bands between the halos fall from 465.3 µm to 389.7 µm and 385.9 µm
+(16 and 17%), and the
+west zone, with only the window memory, from 1481.7 µm to 1326.8 µm (10%).
+The zones are therefore sized again from the netlist in hand at the new
+height: each zone's share is its measured cell area over the whole, and its
+edges fall where the placeable area counted from the west reaches that
+share. The roll-off's cells (0.170 mm², measured apart) size the east room at
+the derivative's own utilization, 207.4 µm wide against the final drop's
+223.7 µm. In run C0 the zones came out as below, every one at 71.5% entering
+placement, and each has its own ceiling in the floorplan check; the lanes
+and exchange zones, which hold the lane bands and the crossing between lanes
+and unwrap, have the lowest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 14 16 30
+
+   * - Zone
+     - x in the core
+     - Share
+     - Placed (C0)
+     - Ceiling, entering and placed
+   * - west
+     - 0 to 394 µm
+     - 15.4%
+     - 74.2%
+     - 78%, 82%
+   * - lanes
+     - 394 to 2113 µm
+     - 53.1%
+     - 72.5%
+     - 76%, 80%
+   * - exchange
+     - 2113 to 2586 µm
+     - 13.2%
+     - 72.4%
+     - 76%, 80%
+   * - east
+     - 2586 to 3275 µm
+     - 18.4%
+     - 73.7%
+     - 78%, 82%
+
+The macros keep their rows, orientations and pin edges. The north row moves
+down with the north edge, and the spines stay on the centre line, now
+744.66 µm above the core's south edge; the lane spine is centred in its zone
+again (902.40 µm from the core's west edge) and the phase spine stands
+against the narrower roll-off room (2283.36 µm). The channels start at the
+released widths and widen only where global routing shows overflow, within
+the 55 µm that the south row has to spare; in run C0 global routing ended with
+no overflow, so they stay at the released widths.
+
+The pins keep the released order on the same edges. North pins keep their x.
+On the west and east edges each pin's height maps piecewise linearly between
+the same landmarks of both floorplans (the south row's halo, the spine and
+the north row's halo), is snapped to the tracks, and keeps at least two
+tracks to its neighbour; pins below the south row's halo keep their places.
+The west pins then span 543 to 756 µm and the east pins 556 to 1312 µm, at
+least 0.84 µm apart, and the largest move is 154 µm. ``doc/pin_order_compact.rst``
+lists every position. The grid keeps its structure and pitch, and the clock
+tree the memories' lead of 0.3 to 0.5 ns. The derivative's outline, zones,
+room and pin spreading are in ``flow/settings_compact.tcl``, so that the
+released revisions' settings and layouts stay as released.
+
 Power grid
 ==========
 

@@ -39,6 +39,27 @@ coypu_demod_rolloff,setup_slack_ns,0.340071
 coypu_demod_rolloff,synth_cells,149419
 coypu_demod_rolloff,timed_endpoints,77748
 coypu_demod_rolloff,wire_length_um,6.66715e+06
+coypu_demod_rolloff_compact,bench_cycles_per_aline,128
+coypu_demod_rolloff_compact,bench_latency_cycles,302
+coypu_demod_rolloff_compact,bench_rolloff_from_ns,249763
+coypu_demod_rolloff_compact,bench_rolloff_to_ns,267681
+coypu_demod_rolloff_compact,bench_workload_from_ns,116263
+coypu_demod_rolloff_compact,bench_workload_to_ns,143781
+coypu_demod_rolloff_compact,cell_area_um2,2.56473e+06
+coypu_demod_rolloff_compact,core_area_um2,4.33288e+06
+coypu_demod_rolloff_compact,die_area_um2,4.96989e+06
+coypu_demod_rolloff_compact,die_aspect_ratio,2.18483
+coypu_demod_rolloff_compact,excepted_endpoints,3060
+coypu_demod_rolloff_compact,exceptions,18
+coypu_demod_rolloff_compact,hold_slack_ns,0.091258
+coypu_demod_rolloff_compact,latency_spread_cycles,0
+coypu_demod_rolloff_compact,max_delays_ns,51.25
+coypu_demod_rolloff_compact,period_ns,6.25
+coypu_demod_rolloff_compact,power_mw,385.479
+coypu_demod_rolloff_compact,setup_slack_ns,0.414954
+coypu_demod_rolloff_compact,synth_cells,148134
+coypu_demod_rolloff_compact,timed_endpoints,77748
+coypu_demod_rolloff_compact,wire_length_um,6.38181e+06
 coypu_demod_rolloff_eco1,bench_cycles_per_aline,128
 coypu_demod_rolloff_eco1,bench_latency_cycles,302
 coypu_demod_rolloff_eco1,bench_rolloff_from_ns,249763
