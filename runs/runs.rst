@@ -37,6 +37,10 @@ E2   0ed436c  ECO 1, SIGNOFF PASS             +0.029  0.00   +0.097  0     0 / 0
 L3   0ed436c  release run, SIGNOFF PASS       +0.460  0.00   +0.123  0     0 / 0      2.41  151k   release_1_1.rst
 L4   0ed436c  final drop, release, PASS       +0.340  0.00   +0.097  0     0 / 0      2.60  167k   release_1_1.rst
 L5   0ed436c  ECO 1, release, PASS            +0.029  0.00   +0.097  0     0 / 0      2.60  167k   release_1_1.rst
+X4   b9c9049  base, extra rules, done         n/a     n/a    n/a     n/a   n/a / 0    n/a   n/a    release_1_2.rst
+X5   b9c9049  ECO 1, extra rules, done        n/a     n/a    n/a     n/a   n/a / 0    n/a   n/a    release_1_2.rst
+C0   1645f9b  compact: first floorplan, GDS   +0.370  0.00   +0.081  0     0          2.56  165k   compact.rst
+C1   1645f9b  compact, SIGNOFF PASS           +0.415  0.00   +0.091  0     0 / 0      2.56  165k   compact.rst
 ===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
 
 In the sign-off runs the DRC column gives router markers and then the kit
@@ -55,5 +59,8 @@ the release runs (``--release``) on the same layouts. X1 and X2 ran the
 kit's extra DRC rules on the release layouts and were stopped unfinished;
 X3 ran them alone on the final drop's release layout to the end. E1 is ECO 1's
 first whole run, and S6, F4 and E2 are ``make signoff`` on a fresh clone of
-release 1.1, with L3 to L5 its release runs. B4, a repeat of the base's bench checks on the final bench, is
+release 1.1, with L3 to L5 its release runs. X4 and X5 ran the kit's
+extra DRC rules alone on the base's and ECO 1's release layouts to the end.
+C0 is the compact derivative's first floorplan taken to GDS, with the flow's
+extraction, and C1 its first whole sign-off run on that layout. B4, a repeat of the base's bench checks on the final bench, is
 described in ``final_drop.rst``.
