@@ -168,6 +168,8 @@ What failed or stays open
   the router's own usage map.
 - Sign-off's rtl check rests 2,191 of 59,360 compare points on 20,000 random
   cycles rather than a proof, as it did 2,198 for ECO 1.
-- The kit's extra DRC rules have not been run on the derivative's GDS.
+- The kit's extra DRC rules, run alone on the derivative's GDS (X6,
+  ``release_1_2.rst``), found no counted marker; its wells report holds the
+  516 NW.b1 items at the phase spine that every configuration's holds.
   Density is unchecked (no fill) and the SRAMs are black boxes, as in the
   released revisions.

@@ -41,6 +41,7 @@ X4   b9c9049  base, extra rules, done         n/a     n/a    n/a     n/a   n/a /
 X5   b9c9049  ECO 1, extra rules, done        n/a     n/a    n/a     n/a   n/a / 0    n/a   n/a    release_1_2.rst
 C0   1645f9b  compact: first floorplan, GDS   +0.370  0.00   +0.081  0     0          2.56  165k   compact.rst
 C1   1645f9b  compact, SIGNOFF PASS           +0.415  0.00   +0.091  0     0 / 0      2.56  165k   compact.rst
+X6   3ab2224  compact, extra rules, done      n/a     n/a    n/a     n/a   n/a / 0    n/a   n/a    release_1_2.rst
 ===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
 
 In the sign-off runs the DRC column gives router markers and then the kit
@@ -62,5 +63,6 @@ first whole run, and S6, F4 and E2 are ``make signoff`` on a fresh clone of
 release 1.1, with L3 to L5 its release runs. X4 and X5 ran the kit's
 extra DRC rules alone on the base's and ECO 1's release layouts to the end.
 C0 is the compact derivative's first floorplan taken to GDS, with the flow's
-extraction, and C1 its first whole sign-off run on that layout. B4, a repeat of the base's bench checks on the final bench, is
+extraction, and C1 its first whole sign-off run on that layout; X6 ran the
+extra rules on its GDS. B4, a repeat of the base's bench checks on the final bench, is
 described in ``final_drop.rst``.

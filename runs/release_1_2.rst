@@ -1,0 +1,152 @@
+Release 1.2
+===========
+
+Release 1.2 is commit 2d8c984. It holds release 1.1's base, final drop and
+ECO 1 unchanged, and adds the compact derivative: ECO 1's netlist laid out
+afresh in a die of 3295.20 x 1508.22 µm (4.970 mm²), recorded in
+``compact.rst``.
+
+Runs
+----
+
+A fresh clone of 2d8c984 was made beside the specification's lock, with
+``build/`` linked to an empty folder, and ``make signoff`` built and signed
+off the base, the final drop, ECO 1 and the derivative in turn, each with the
+project's own checks.
+
+The first ``make signoff`` stopped at 16:04, after S7 and the base's own
+checks had passed: the disk filled while the final drop's timing ECO stage
+copied its DEF (``no space left on device``), with the build folders of
+earlier clones and CI rehearsals on the same disk. Those folders were
+removed, the final drop's truncated ``5_4_eco`` files deleted, and the rest
+of the target's recipe (the final drop's ``signoff-revision``, the
+memories' places, then ECO 1's and the derivative's) run in the same clone
+from 16:21. The base was not signed off a second time.
+
+=====  ==========================================  ===========  ==============================
+run    what                                        wall time    verdict
+=====  ==========================================  ===========  ==============================
+S7     base, whole sign-off                        31.6 min     SIGNOFF PASS, 30 passed
+F5     final drop, whole sign-off                  31.4 min     SIGNOFF PASS, 31 passed
+E3     ECO 1, whole sign-off                       running      not yet known
+C2     derivative, whole sign-off                  not started  not yet known
+=====  ==========================================  ===========  ==============================
+
+Wall times are those of each run's last check. S7 ran beside the CI
+rehearsal of the same commit and the derivative's extra-rules run X6, and
+F5 to C2 beside X6, so they took longer than S6 to E2. S7 and F5 gave the
+same figures as S6 and F4 (setup +0.460 and +0.340 ns, hold +0.123 and
++0.097 ns). ::
+
+    SIGNOFF PASS coypu_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS coypu_demod_rolloff: 31 passed; not applicable: rebuilt, levels, faults
+
+Every run compared the lock and the record (``runs/signoff.csv``, to which
+run C1 had added the derivative's figures), and nothing was pending. The
+project's own checks passed on the base's and the final drop's layouts: the
+reset X-check on RTL, netlist and routed netlist, the chain trace and shift
+through all 16 chains, the clock-gating check with its three mutants caught,
+flat timing within 0.020 ns of sign-off in all four mode and corner pairs,
+the clock targets at both corners, the floorplan check, the timing models
+against the abstract, and the final drop's memories against the base's.
+
+Layouts
+-------
+
+===========  ====================================================================
+revision     routed DEF and GDS, SHA-256
+===========  ====================================================================
+base         DEF 0ecbeb25dc6b6e03fea416d79119b25d690d45c4f7f7fe54603be7648ba5271e
+             GDS d3d4d40dac595a3701071200b4acf61a499ba8f5dfd16acfd6fc18febc9549d0
+final drop   DEF 60c906d593a6b071120471944285b52c9df9317baa3293c902a6b99f53242b17
+             GDS ee45bd43791759c9c23f0b1d63b3075ca48873dcbcfddb48a584f0f70d483d6c
+ECO 1        DEF 07a4d71d2cb09975794941573239a7af390d16e3c37676b051a1174228233845
+             GDS 10aaeee0ccbf62e51ef5d675626b4f9fc83000900f72040781f8052a3e342ee1
+derivative   DEF c1c1edb6818b22adb71a799e4ee484bec2ca71ade6caa65f27dfa9e9f3226be6
+             GDS 29d1d46ddae5a634dc1e03183bf3a42e5cc4ed3a2f220ee07e747bc66a32c4b5
+===========  ====================================================================
+
+The base, the final drop and ECO 1 are release 1.1's byte for byte: the
+fresh clone rebuilt all six files with the hashes of ``release_1_1.rst``,
+and ``sha256sum -c runs/release_hashes.sha256`` (``make
+check-release-hashes``) passed there. So did CI: ``.ci/run`` on a clean
+clone of 2d8c984 with an empty home folder rebuilt the three released
+layouts, compared the six hashes and passed in 29.3 minutes (1,755 s), while
+S7 ran beside it. The derivative's hashes are those of run C1's layout in the
+working copy; its rebuild in the clone had not yet run when this was
+written.
+
+The kit's extra DRC rules
+-------------------------
+
+Runs X4 and X5 ran the drc check alone with the extra rules on the base's and
+ECO 1's release GDS (``signoff run signoff/coypu_demod_extra_rules.toml`` and
+``signoff/coypu_demod_rolloff_eco1_extra_rules.toml``, ``--only drc -j 4``,
+patience 12, each with its own ``--out``), side by side from 11:51, outside
+CI and ``make signoff``, beside the derivative's floorplan work. Both
+finished, and both drc checks passed all 3 items with no marker that the
+command counts:
+
+=====  ==========  ===========  ================  =====================
+run    layout      wall time    drc check         largest process
+=====  ==========  ===========  ================  =====================
+X4     base        1 h 18 min   3 of 3, 4683 s    7.9 GB
+X5     ECO 1       1 h 22 min   3 of 3, 4911 s    8.5 GB
+=====  ==========  ===========  ================  =====================
+
+The command's reports hold no item in the front, back and six extra decks.
+Each wells report holds 516 items of NW.b1 (PWell width between n-wells of
+different nets, at least 1.8 µm), as the final drop's did in X3 and every
+whole run's does; the command does not count them. They come in 258 pairs,
+all at the phase spine: strips of the lower phase memory's n-well from
+757.26 µm up to its back edge at 830.60 µm, and of the upper one's from its
+back edge at 832.60 µm up to 905.94 µm, between x = 2278 and 3059 µm. The
+two memories stand back to back 2.0 µm apart, so the drawn gap between the
+strips is 2.0 µm, above the rule's 1.8 µm, and why the deck flags them
+was not settled. The lane spine's two-port memories, at the same
+gap, show none. The items are listed here, not fixed: widening the spine gap
+would change the released floorplans.
+
+Run X6 ran the same drc check alone on the derivative's GDS of run C1
+(``signoff/coypu_demod_rolloff_compact_extra_rules.toml``, ``--only drc -j
+4``, patience 12) from 15:50, beside ``make signoff`` in the release clone.
+It finished in 1 h 22 min (drc 3 of 3 items passed, 4901 s; largest process
+8.2 GB) with no marker that the command counts. Its wells report holds the
+same 516 NW.b1 items in 258 pairs at the derivative's phase spine, which
+stands lower: strips from 681.66 µm up to the lower memory's back edge at
+755.00 µm and from the upper one's back edge at 757.00 µm up to 830.34 µm,
+between x = 2294 and 3077 µm.
+
+=====  ==========  ===========  ================  =====================
+run    layout      wall time    drc check         largest process
+=====  ==========  ===========  ================  =====================
+X6     derivative  1 h 22 min   3 of 3, 4901 s    8.2 GB
+=====  ==========  ===========  ================  =====================
+
+What failed or went unchecked
+-----------------------------
+
+- The release runs (``--release``) were not run for release 1.2 on any of the
+  four configurations: the session's time went to ``make signoff``, which
+  had to be resumed after the disk filled. The base's, the final drop's and
+  ECO 1's layouts are byte for byte those that release 1.1's release runs L3
+  to L5 passed.
+- ``make handoff`` for release 1.2 has not yet run in the release clone; it
+  ran in the working copy for the derivative alone (16 files and a manifest).
+- ECO 1's setup slack at sign-off stays +0.029 ns (``eco1.rst``); the
+  derivative, laid out afresh, has +0.415 ns.
+- The kit's extra DRC rules: X4 and X5 found no counted marker on the base
+  and ECO 1; the 516 NW.b1 items of every wells report are listed above,
+  their cause not settled. X6 found none on the derivative either, with
+  the same 516 items at its phase spine.
+- Density was not checked, since the blocks carry no fill. The SRAM macros
+  are black boxes to DRC and LVS.
+- Of the RTL-to-layout compare points, 2,191 of 59,360 rest on 20,000 random
+  cycles rather than a proof for the derivative (C1), as 2,198 do for ECO 1.
+- Mutant survivors 94, 99 and 109 remain in the derivative's and ECO 1's
+  runs; the first two hold a unit's clock gate open while the block is
+  idle, which ``make check-gating`` catches, and the bench is fixed for this
+  release.
+- Only one floorplan of the derivative was tried; it met every target, so
+  no second or third floorplan was needed.
+- Locked limits: no item misstates the requirements.
