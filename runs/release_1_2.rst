@@ -28,18 +28,20 @@ run    what                                        wall time    verdict
 =====  ==========================================  ===========  ==============================
 S7     base, whole sign-off                        31.6 min     SIGNOFF PASS, 30 passed
 F5     final drop, whole sign-off                  31.4 min     SIGNOFF PASS, 31 passed
-E3     ECO 1, whole sign-off                       running      not yet known
+E3     ECO 1, whole sign-off                       29.9 min     SIGNOFF PASS, 31 passed
 C2     derivative, whole sign-off                  not started  not yet known
 =====  ==========================================  ===========  ==============================
 
 Wall times are those of each run's last check. S7 ran beside the CI
 rehearsal of the same commit and the derivative's extra-rules run X6, and
-F5 to C2 beside X6, so they took longer than S6 to E2. S7 and F5 gave the
-same figures as S6 and F4 (setup +0.460 and +0.340 ns, hold +0.123 and
-+0.097 ns). ::
+F5 beside X6, so they took longer than S6 and F4. S7, F5 and E3 gave the
+same figures as S6, F4 and E2 (setup +0.460, +0.340 and +0.029 ns, hold
++0.123, +0.097 and +0.097 ns); E3's frozen check passed all 7 items against
+the final drop's DEF of release 1.0. ::
 
     SIGNOFF PASS coypu_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS coypu_demod_rolloff: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS coypu_demod_rolloff_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 Every run compared the lock and the record (``runs/signoff.csv``, to which
 run C1 had added the derivative's figures), and nothing was pending. The
