@@ -29,7 +29,7 @@ run    what                                        wall time    verdict
 S7     base, whole sign-off                        31.6 min     SIGNOFF PASS, 30 passed
 F5     final drop, whole sign-off                  31.4 min     SIGNOFF PASS, 31 passed
 E3     ECO 1, whole sign-off                       29.9 min     SIGNOFF PASS, 31 passed
-C2     derivative, whole sign-off                  not started  not yet known
+C2     derivative, whole sign-off                  29.8 min     SIGNOFF PASS, 31 passed
 =====  ==========================================  ===========  ==============================
 
 Wall times are those of each run's last check. S7 ran beside the CI
@@ -42,6 +42,12 @@ the final drop's DEF of release 1.0. ::
     SIGNOFF PASS coypu_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS coypu_demod_rolloff: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS coypu_demod_rolloff_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS coypu_demod_rolloff_compact: 31 passed; not applicable: rebuilt, levels, faults
+
+C2 gave C1's figures (setup +0.415 ns, hold +0.091 ns) and, unlike C1, whose
+figures it wrote, compared them with the record (23 items). Its frozen check
+passed against the final drop's DEF of release 1.0, and its goals held the
+die at 4,969,887 µm² and the aspect at 2.185.
 
 Every run compared the lock and the record (``runs/signoff.csv``, to which
 run C1 had added the derivative's figures), and nothing was pending. The
@@ -75,8 +81,7 @@ check-release-hashes``) passed there. So did CI: ``.ci/run`` on a clean
 clone of 2d8c984 with an empty home folder rebuilt the three released
 layouts, compared the six hashes and passed in 29.3 minutes (1,755 s), while
 S7 ran beside it. The derivative's hashes are those of run C1's layout in the
-working copy; its rebuild in the clone had not yet run when this was
-written.
+working copy, and the clone rebuilt it with the same DEF and GDS hashes.
 
 The kit's extra DRC rules
 -------------------------
