@@ -42,6 +42,10 @@ X5   b9c9049  ECO 1, extra rules, done        n/a     n/a    n/a     n/a   n/a /
 C0   1645f9b  compact: first floorplan, GDS   +0.370  0.00   +0.081  0     0          2.56  165k   compact.rst
 C1   1645f9b  compact, SIGNOFF PASS           +0.415  0.00   +0.091  0     0 / 0      2.56  165k   compact.rst
 X6   3ab2224  compact, extra rules, done      n/a     n/a    n/a     n/a   n/a / 0    n/a   n/a    release_1_2.rst
+S7   2d8c984  whole sign-off, SIGNOFF PASS    +0.460  0.00   +0.123  0     0 / 0      2.41  151k   release_1_2.rst
+F5   2d8c984  final drop, SIGNOFF PASS        +0.340  0.00   +0.097  0     0 / 0      2.60  167k   release_1_2.rst
+E3   2d8c984  ECO 1, SIGNOFF PASS             +0.029  0.00   +0.097  0     0 / 0      2.60  167k   release_1_2.rst
+C2   2d8c984  compact, SIGNOFF PASS           +0.415  0.00   +0.091  0     0 / 0      2.56  165k   release_1_2.rst
 ===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
 
 In the sign-off runs the DRC column gives router markers and then the kit
@@ -64,5 +68,6 @@ release 1.1, with L3 to L5 its release runs. X4 and X5 ran the kit's
 extra DRC rules alone on the base's and ECO 1's release layouts to the end.
 C0 is the compact derivative's first floorplan taken to GDS, with the flow's
 extraction, and C1 its first whole sign-off run on that layout; X6 ran the
-extra rules on its GDS. B4, a repeat of the base's bench checks on the final bench, is
+extra rules on its GDS. S7, F5, E3 and C2 are ``make signoff`` on a fresh
+clone of release 1.2. B4, a repeat of the base's bench checks on the final bench, is
 described in ``final_drop.rst``.
