@@ -51,12 +51,26 @@ die at 4,969,887 µm² and the aspect at 2.185.
 
 Every run compared the lock and the record (``runs/signoff.csv``, to which
 run C1 had added the derivative's figures), and nothing was pending. The
-project's own checks passed on the base's and the final drop's layouts: the
-reset X-check on RTL, netlist and routed netlist, the chain trace and shift
-through all 16 chains, the clock-gating check with its three mutants caught,
-flat timing within 0.020 ns of sign-off in all four mode and corner pairs,
-the clock targets at both corners, the floorplan check, the timing models
-against the abstract, and the final drop's memories against the base's.
+project's own checks passed on all four layouts: the reset X-check on RTL,
+netlist and routed netlist, the chain trace and shift through all 16 chains,
+the clock-gating check with its three mutants caught, flat timing within
+0.020 ns of sign-off in all four mode and corner pairs, the clock targets at
+both corners, the floorplan check, the timing models against the abstract,
+and the final drop's memories against the base's; for ECO 1 also its chains
+against release 1.0's (all 18,629 flops in the same order), and for ECO 1 and
+the derivative the routed netlist's equivalence with ECO 1's patched RTL.
+The resumed recipe ended at 18:37 with exit 0.
+
+Hand-off
+--------
+
+``make handoff`` in the clone then wrote four sets of 16 files with a
+``MANIFEST`` each, under ``build/handoff/base``, ``rolloff``,
+``rolloff_eco1`` and ``rolloff_compact`` (exit 0), each manifest naming
+commit 2d8c984 and its sign-off verdict, and each set's four timing models
+agreeing with its abstract. The derivative's LEF abstract is its own
+(``SIZE 3295.2 BY 1508.22``, its pin positions and macro places); the other
+three sets are release 1.1's views of the same layouts.
 
 Layouts
 -------
@@ -137,9 +151,7 @@ What failed or went unchecked
   four configurations: the session's time went to ``make signoff``, which
   had to be resumed after the disk filled. The base's, the final drop's and
   ECO 1's layouts are byte for byte those that release 1.1's release runs L3
-  to L5 passed.
-- ``make handoff`` for release 1.2 has not yet run in the release clone; it
-  ran in the working copy for the derivative alone (16 files and a manifest).
+  to L5 passed; the derivative has had no release run.
 - ECO 1's setup slack at sign-off stays +0.029 ns (``eco1.rst``); the
   derivative, laid out afresh, has +0.415 ns.
 - The kit's extra DRC rules: X4 and X5 found no counted marker on the base
