@@ -61,6 +61,18 @@ against release 1.0's (all 18,629 flops in the same order), and for ECO 1 and
 the derivative the routed netlist's equivalence with ECO 1's patched RTL.
 The resumed recipe ended at 18:37 with exit 0.
 
+Release run of the derivative
+-----------------------------
+
+L6 (``signoff run signoff/coypu_demod_rolloff_compact.toml --release -j 12``
+with its own ``--out``) ran in the clone after ``make handoff``, on the
+layout that C2 judged, from 18:41 alone on the machine. It took 25.6 min
+and gave the verdict line of C2, with the release bars applied, the lock
+and the record compared, and nothing pending::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS coypu_demod_rolloff_compact: 31 passed; not applicable: rebuilt, levels, faults
+
 Hand-off
 --------
 
@@ -147,11 +159,11 @@ X6     derivative  1 h 22 min   3 of 3, 4901 s    8.2 GB
 What failed or went unchecked
 -----------------------------
 
-- The release runs (``--release``) were not run for release 1.2 on any of the
-  four configurations: the session's time went to ``make signoff``, which
-  had to be resumed after the disk filled. The base's, the final drop's and
-  ECO 1's layouts are byte for byte those that release 1.1's release runs L3
-  to L5 passed; the derivative has had no release run.
+- The release runs (``--release``) were not run for release 1.2 on the base,
+  the final drop or ECO 1: the session's time went to ``make signoff``, which
+  had to be resumed after the disk filled. Their layouts are byte for byte
+  those that release 1.1's release runs L3 to L5 passed. The derivative's
+  release run L6 passed (below).
 - ECO 1's setup slack at sign-off stays +0.029 ns (``eco1.rst``); the
   derivative, laid out afresh, has +0.415 ns.
 - The kit's extra DRC rules: X4 and X5 found no counted marker on the base
