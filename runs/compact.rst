@@ -170,6 +170,8 @@ What failed or stays open
   cycles rather than a proof, as it did 2,198 for ECO 1.
 - The kit's extra DRC rules, run alone on the derivative's GDS (X6,
   ``release_1_2.rst``), found no counted marker; its wells report holds the
-  516 NW.b1 items at the phase spine that every configuration's holds.
+  516 NW.b1 items at the phase spine that every configuration's holds,
+  which come from the black-box form of the kit's memories in the GDS that
+  the command checks (``release_1_2.rst``).
   Density is unchecked (no fill) and the SRAMs are black boxes, as in the
   released revisions.

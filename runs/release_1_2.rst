@@ -130,22 +130,37 @@ X5     ECO 1       1 h 22 min   3 of 3, 4911 s    8.5 GB
 The command's reports hold no item in the front, back and six extra decks.
 Each wells report holds 516 items of NW.b1 (PWell width between n-wells of
 different nets, at least 1.8 µm), as the final drop's did in X3 and every
-whole run's does; the command does not count them. They come in 258 pairs,
-all at the phase spine: strips of the lower phase memory's n-well from
+whole run's does; the command does not count them. They are 258 in each of the two phase
+memories, each a strip 1.66 µm wide: strips of the lower phase memory's n-well from
 757.26 µm up to its back edge at 830.60 µm, and of the upper one's from its
 back edge at 832.60 µm up to 905.94 µm, between x = 2278 and 3059 µm. The
-two memories stand back to back 2.0 µm apart, so the drawn gap between the
-strips is 2.0 µm, above the rule's 1.8 µm, and why the deck flags them
-was not settled. The lane spine's two-port memories, at the same
-gap, show none. The items are listed here, not fixed: widening the spine gap
-would change the released floorplans.
+two memories stand back to back 2.0 µm apart, and each item lies inside one
+memory, between two of its own n-well strips.
+
+The cause is the form in which the command checks the kit's memories, not
+the layout. The command writes the GDS that it checks with each kit memory
+flattened into the top as a black box. At the two spines, where a
+memory's back edge faces another's, that black box keeps the back part of
+each memory's n-well strips (73.34 µm of the phase memories, 83.59 µm of the
+lane memories) and its Metal1, but no Activ and no contact. Each strip is
+therefore a net of its own, so the rule's different-net case applies between
+strips that the full memory ties together. In the phase memories (the kit's
+single-port 256 x 64) the strips are 1.15 µm wide and 1.66 µm apart, under
+the rule's 1.8 µm. The lane memories' strips are at least 2.58 µm apart,
+and the window memory, whose back edge faces the die's edge, keeps none, so
+neither shows an item. Two runs of the kit's wells tables (``tables=nwell
+nbulay``, as the command runs them) on a window of x = 2250 to 3090 µm and
+y = 690 to 960 µm showed it. The window cut from the command's checked GDS
+of X4 gave the same 516 items. The same window cut from the base's release
+GDS, which holds the kit's full memory layout, gave none. The items are
+listed here; no change to the layout follows from them.
 
 Run X6 ran the same drc check alone on the derivative's GDS of run C1
 (``signoff/coypu_demod_rolloff_compact_extra_rules.toml``, ``--only drc -j
 4``, patience 12) from 15:50, beside ``make signoff`` in the release clone.
 It finished in 1 h 22 min (drc 3 of 3 items passed, 4901 s; largest process
 8.2 GB) with no marker that the command counts. Its wells report holds the
-same 516 NW.b1 items in 258 pairs at the derivative's phase spine, which
+same 516 NW.b1 items, 258 in each phase memory at the derivative's spine, which
 stands lower: strips from 681.66 µm up to the lower memory's back edge at
 755.00 µm and from the upper one's back edge at 757.00 µm up to 830.34 µm,
 between x = 2294 and 3077 µm.
@@ -167,9 +182,10 @@ What failed or went unchecked
 - ECO 1's setup slack at sign-off stays +0.029 ns (``eco1.rst``); the
   derivative, laid out afresh, has +0.415 ns.
 - The kit's extra DRC rules: X4 and X5 found no counted marker on the base
-  and ECO 1; the 516 NW.b1 items of every wells report are listed above,
-  their cause not settled. X6 found none on the derivative either, with
-  the same 516 items at its phase spine.
+  and ECO 1, and X6 none on the derivative. The 516 NW.b1 items of every
+  wells report are listed above. They come from the black-box form of the
+  phase memories in the GDS that the command checks; the same window of the
+  release GDS, with the memories drawn in full, gives none.
 - Density was not checked, since the blocks carry no fill. The SRAM macros
   are black boxes to DRC and LVS.
 - Of the RTL-to-layout compare points, 2,191 of 59,360 rest on 20,000 random
