@@ -61,16 +61,38 @@ against release 1.0's (all 18,629 flops in the same order), and for ECO 1 and
 the derivative the routed netlist's equivalence with ECO 1's patched RTL.
 The resumed recipe ended at 18:37 with exit 0.
 
-Release run of the derivative
------------------------------
+Release runs
+------------
 
-L6 (``signoff run signoff/coypu_demod_rolloff_compact.toml --release -j 12``
-with its own ``--out``) ran in the clone after ``make handoff``, on the
-layout that C2 judged, from 18:41 alone on the machine. It took 25.6 min
-and gave the verdict line of C2, with the release bars applied, the lock
-and the record compared, and nothing pending::
+Each configuration's release run (``signoff run signoff/NAME.toml
+--release`` with its own ``--out``) ran in the clone after ``make
+handoff``, on the layouts that S7, F5, E3 and C2 had judged, one at a time.
+The release bars applied, the lock and the record were compared, and nothing
+was pending in any of them. Before L7 to L9, the clone's six released DEF and
+GDS files still matched ``runs/release_hashes.sha256``.
 
-    PASS  record       23 of 23 items passed, 0 s
+L6, the derivative's (``-j 12``), ran from 18:41 alone on the machine. L7
+to L9 ran later the same day at ``-j 8``: L7 from 19:52, beside the short
+KLayout runs on a window of the base's layout that the section on the
+extra DRC rules describes, then L8 from 20:25 and L9 from 20:56, alone.
+
+=====  ==========  ===========  ======  ======  ============================
+run    layout      wall time    setup   hold    verdict
+=====  ==========  ===========  ======  ======  ============================
+L6     derivative  25.6 min     +0.415  +0.091  SIGNOFF PASS, 31 passed
+L7     base        24.4 min     +0.460  +0.123  SIGNOFF PASS, 30 passed
+L8     final drop  31.0 min     +0.340  +0.097  SIGNOFF PASS, 31 passed
+L9     ECO 1       32.0 min     +0.029  +0.097  SIGNOFF PASS, 31 passed
+=====  ==========  ===========  ======  ======  ============================
+
+Slack is in ns, the worst of the runs' corners (setup at the slow corner,
+hold at the fast one), and equals that of S7, F5, E3 and C2. L9's frozen
+check passed all 7 items against the final drop's DEF of release 1.0, with
+the 35 placement changes that ECO 1's ``frozen.except`` allows. ::
+
+    SIGNOFF PASS coypu_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS coypu_demod_rolloff: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS coypu_demod_rolloff_eco1: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS coypu_demod_rolloff_compact: 31 passed; not applicable: rebuilt, levels, faults
 
 Hand-off
@@ -153,7 +175,10 @@ nbulay``, as the command runs them) on a window of x = 2250 to 3090 µm and
 y = 690 to 960 µm showed it. The window cut from the command's checked GDS
 of X4 gave the same 516 items. The same window cut from the base's release
 GDS, which holds the kit's full memory layout, gave none. The items are
-listed here; no change to the layout follows from them.
+listed here; no change to the layout follows from them. The windows were cut
+from the base's layout only. The other layouts stand the phase memories
+back to back in the same way, and their items lie at the same places within
+the memories.
 
 Run X6 ran the same drc check alone on the derivative's GDS of run C1
 (``signoff/coypu_demod_rolloff_compact_extra_rules.toml``, ``--only drc -j
@@ -174,11 +199,6 @@ X6     derivative  1 h 22 min   3 of 3, 4901 s    8.2 GB
 What failed or went unchecked
 -----------------------------
 
-- The release runs (``--release``) were not run for release 1.2 on the base,
-  the final drop or ECO 1: the session's time went to ``make signoff``, which
-  had to be resumed after the disk filled. Their layouts are byte for byte
-  those that release 1.1's release runs L3 to L5 passed. The derivative's
-  release run L6 passed (below).
 - ECO 1's setup slack at sign-off stays +0.029 ns (``eco1.rst``); the
   derivative, laid out afresh, has +0.415 ns.
 - The kit's extra DRC rules: X4 and X5 found no counted marker on the base

@@ -47,6 +47,9 @@ F5   2d8c984  final drop, SIGNOFF PASS        +0.340  0.00   +0.097  0     0 / 0
 E3   2d8c984  ECO 1, SIGNOFF PASS             +0.029  0.00   +0.097  0     0 / 0      2.60  167k   release_1_2.rst
 C2   2d8c984  compact, SIGNOFF PASS           +0.415  0.00   +0.091  0     0 / 0      2.56  165k   release_1_2.rst
 L6   2d8c984  compact, release, PASS          +0.415  0.00   +0.091  0     0 / 0      2.56  165k   release_1_2.rst
+L7   2d8c984  base, release, PASS             +0.460  0.00   +0.123  0     0 / 0      2.41  151k   release_1_2.rst
+L8   2d8c984  final drop, release, PASS       +0.340  0.00   +0.097  0     0 / 0      2.60  167k   release_1_2.rst
+L9   2d8c984  ECO 1, release, PASS            +0.029  0.00   +0.097  0     0 / 0      2.60  167k   release_1_2.rst
 ===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
 
 In the sign-off runs the DRC column gives router markers and then the kit
@@ -70,5 +73,6 @@ extra DRC rules alone on the base's and ECO 1's release layouts to the end.
 C0 is the compact derivative's first floorplan taken to GDS, with the flow's
 extraction, and C1 its first whole sign-off run on that layout; X6 ran the
 extra rules on its GDS. S7, F5, E3 and C2 are ``make signoff`` on a fresh
-clone of release 1.2, and L6 the derivative's release run there. B4, a repeat of the base's bench checks on the final bench, is
+clone of release 1.2, and L6 to L9 the release runs there (derivative,
+base, final drop, ECO 1). B4, a repeat of the base's bench checks on the final bench, is
 described in ``final_drop.rst``.
