@@ -3,22 +3,26 @@
 DESIGN    := coypu_demod
 
 # Revision: base, rolloff for the final drop, rolloff_eco1 for the final
-# drop after ECO 1, or rolloff_compact for ECO 1's netlist laid out afresh in
-# the compact derivative's smaller die. Each has its own sign-off
-# configuration, bench description and build folder.
+# drop after ECO 1, rolloff_compact for ECO 1's netlist laid out afresh in
+# the compact derivative's smaller die, or rolloff_175 for the 175 MHz speed
+# grade of ECO 1's function in the final drop's outline. Each has its own
+# sign-off configuration, bench description and build folder.
 REVISION  ?= base
 CONFIG    := $(if $(filter base,$(REVISION)),$(DESIGN),$(DESIGN)_$(REVISION))
 DESIGN_JSON := $(if $(filter base,$(REVISION)),design.json,design_$(REVISION).json)
 ECO_CONFIG := $(DESIGN)_rolloff_eco1
-ifneq ($(filter rolloff_eco1 rolloff_compact,$(REVISION)),)
+ifneq ($(filter rolloff_eco1 rolloff_compact rolloff_175,$(REVISION)),)
 # ECO 1 patches a copy of the final drop's sources (rtl, tb, model and
 # tests/cases) under its build folder. The compact derivative takes the same
-# patched copy and ECO 1's synthesis.
+# patched copy and ECO 1's synthesis. The speed grade takes the patched
+# bench, and its own file list names the patched RTL of every module that it
+# does not change.
 ECO_SRC   := build/$(ECO_CONFIG)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_LIST  := $(ECO_SRC)/files_rolloff_eco1.f
 RTL_DIR   := $(ECO_SRC)/rtl
 XCHECK_BENCH := $(ECO_SRC)/tests/xcheck/xcheck_tb.sv
-RTL_LIST  := $(ECO_SRC)/files_rolloff_eco1.f
+RTL_LIST  := $(ECO_LIST)
 endif
 ifeq ($(REVISION),rolloff_eco1)
 # ECO 1 changes the final drop's routed database
@@ -30,13 +34,19 @@ else ifeq ($(REVISION),rolloff_compact)
 ECO       :=
 export FLOW_REVISION := rolloff_compact
 export FLOW_NETLIST := $(CURDIR)/build/$(ECO_CONFIG)/synth/$(DESIGN).v
+else ifeq ($(REVISION),rolloff_175)
+# The speed grade is synthesized from its own file list and constraints, and
+# laid out afresh in the final drop's floorplan
+ECO       :=
+RTL_LIST  := rtl/files_rolloff_175.f
+export FLOW_REVISION := rolloff_175
 else
 ECO       :=
 RTL_DIR   := rtl
 RTL_LIST  := rtl/files_$(REVISION).f
 export FLOW_REVISION := $(REVISION)
 endif
-FUNC_SDC  := constraints/$(DESIGN)_func.sdc
+FUNC_SDC  := constraints/$(DESIGN)$(if $(filter rolloff_175,$(REVISION)),_rolloff_175)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 THREADS   := 8
 
@@ -71,7 +81,7 @@ SIGNOFF    := signoff run signoff/$(CONFIG).toml
 
 # Build folders
 BUILD     := build/$(CONFIG)
-SYNTH_DIR := $(if $(ECO_SRC),build/$(ECO_CONFIG),$(BUILD))/synth
+SYNTH_DIR := $(if $(filter rolloff_eco1 rolloff_compact,$(REVISION)),build/$(ECO_CONFIG),$(BUILD))/synth
 NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
 EQ_DIR    := $(BUILD)/equivalence
 
@@ -83,7 +93,7 @@ RTL_FILES  = $(shell sed -e 's/#.*//' $(RTL_LIST) 2>/dev/null)
 # patch does not start synthesis again.
 ifneq ($(ECO_SRC),)
 ECO_SOURCES := rtl/files_rolloff.f $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/* tests/xcheck/*)
-$(RTL_LIST): $(ECO_PATCHES) $(ECO_SOURCES)
+$(ECO_LIST): $(ECO_PATCHES) $(ECO_SOURCES)
 	test -n "$(ECO_PATCHES)"
 	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new/tests $(ECO_SRC)
@@ -97,17 +107,23 @@ $(RTL_LIST): $(ECO_PATCHES) $(ECO_SOURCES)
 	rsync -rc --delete --exclude '__pycache__' $(ECO_SRC).new/ $(ECO_SRC)/
 	rm -rf $(ECO_SRC).new
 
-$(XCHECK_BENCH): $(RTL_LIST)
+$(XCHECK_BENCH): $(ECO_LIST)
 	test -f $@
+
+# The speed grade's list names patched files of the copy
+ifeq ($(REVISION),rolloff_175)
+$(filter $(ECO_SRC)/%,$(RTL_FILES)): $(ECO_LIST)
+	test -f $@
+endif
 
 # The patched model against the patched test data
 .PHONY: check-eco-model
-check-eco-model: $(RTL_LIST)
+check-eco-model: $(ECO_LIST)
 	cd $(ECO_SRC) && python3 model/test_model.py
 	cd $(ECO_SRC) && python3 model/gen_cases.py --check
 
 .PHONY: eco-source
-eco-source: $(RTL_LIST)
+eco-source: $(ECO_LIST)
 endif
 
 include tools/tools.mk
@@ -134,7 +150,9 @@ equivalence: $(NETLIST)
 
 # Layout stages, each from the database of the one before
 LAYOUT      := $(BUILD)
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl \
+               $(if $(filter rolloff_compact,$(REVISION)),flow/settings_compact.tcl) \
+               $(if $(filter rolloff_175,$(REVISION)),flow/settings_175.tcl)
 CTS_COMMON  := $(FLOW_COMMON) flow/corners.tcl
 
 .PHONY: floorplan place cts route finish gds picture views check-floorplan early

@@ -147,7 +147,6 @@ estimate_parasitics -placement
 # Routing takes up to 0.1 ns off the lead that the placement estimate gives,
 # so a buffer that overshoots the aim left the final drop's routed lead at
 # 0.25 ns.
-set sram_lead 0.4
 set sram_delay_buffer sg13g2_buf_4
 set sram_delay_steps 12
 set flop_mean [mean [clock_arrivals $scan_core_clock 0]]

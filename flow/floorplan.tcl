@@ -232,6 +232,12 @@ set rolloff_width [snap [expr {$rolloff_area / ($band_top - $band_bottom)}] $sit
 # Put the phase spine against the roll-off room, both spines on the centre line
 set spine_y [snap [expr {$core_height / 2.0}] $row_height]
 set phase_x [snap [expr {$core_width - $rolloff_width - $w_sp}] $site_width]
+
+# Keep the spines of a frozen floorplan, with the room east of the phase spine
+if {$spine_x_frozen ne {}} {
+  set phase_x [lindex $spine_x_frozen 1]
+  set rolloff_width [expr {$core_width - $phase_x - $w_sp}]
+}
 dict set placement [lindex $phases 0] [list $phase_x [expr {$spine_y - $spine_gap / 2.0 - $h_sp}] R0]
 dict set placement [lindex $phases 1] [list $phase_x [expr {$spine_y + $spine_gap / 2.0}] MX]
 
@@ -267,11 +273,17 @@ if {$rolloff_in_netlist} {
 
 # Centre the lane spine in the lanes zone, and size the zones again around it
 set lane_x [lindex [dict get $placement [lindex $lanes 0]] 0]
+if {$spine_x_frozen ne {}} {
+  set lane_x [lindex $spine_x_frozen 0]
+}
 for {set pass 0} {$pass < 6} {incr pass} {
   dict set placement [lindex $lanes 1] [list $lane_x [expr {$spine_y - $spine_gap / 2.0 - $h_tp}] R0]
   dict set placement [lindex $lanes 2] [list $lane_x [expr {$spine_y + $spine_gap / 2.0}] MX]
   set bounds [zone_bounds [placeable_columns $core_width $core_height [blocked_rects $placement]] $shares]
   lassign [dict get $bounds lanes] lanes_begin lanes_end
+  if {$spine_x_frozen ne {}} {
+    break
+  }
   set lane_x [snap [expr {($lanes_begin + $lanes_end - $w_tp) / 2.0}] $site_width]
 }
 foreach zone $zones {

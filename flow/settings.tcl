@@ -1,14 +1,16 @@
 # Layout settings
 
-# Design and revision: the base, the final drop with roll-off (rolloff), or
-# the compact derivative (rolloff_compact), which lays out the final drop's
-# netlist after ECO 1 in a smaller die with settings of its own
+# Design and revision: the base, the final drop with roll-off (rolloff), the
+# compact derivative (rolloff_compact), which lays out the final drop's
+# netlist after ECO 1 in a smaller die, or the 175 MHz speed grade
+# (rolloff_175) in the final drop's outline. The last two have settings of
+# their own.
 set design coypu_demod
 set revision base
 if {[info exists ::env(FLOW_REVISION)]} {
   set revision $::env(FLOW_REVISION)
 }
-if {$revision ni {base rolloff rolloff_compact}} {
+if {$revision ni {base rolloff rolloff_compact rolloff_175}} {
   error "settings: unknown revision $revision"
 }
 set config_name [expr {$revision eq "base" ? $design : "${design}_$revision"}]
@@ -102,6 +104,9 @@ set row_macro_gap 2.0
 # Metal2 broke its spacing rule (M2.b) in 2,325 places.
 set spine_gap 2.0
 set channel_min 20.0
+
+# Core x of the lane and phase spines; empty places them by the zones
+set spine_x_frozen {}
 set macro_roles [list \
   window [list $sp_master *u_window*  {}] \
   lane   [list $tp_master *u_fft*     u_lane] \
@@ -214,7 +219,16 @@ set scan_enable_fanout_max 8
 # every zone to the bounds above
 set zone_utilization_ceilings {}
 
+# Clock tree: lead of the memories' clock pins on the flops' mean arrival,
+# aimed at placement
+set sram_lead 0.4
+
 # The compact derivative: its outline, zones, channels and pins
 if {$revision eq "rolloff_compact"} {
   source [file join [file dirname [info script]] settings_compact.tcl]
+}
+
+# The speed grade: its constraints, zones, memory lead and spare cells
+if {$revision eq "rolloff_175"} {
+  source [file join [file dirname [info script]] settings_175.tcl]
 }

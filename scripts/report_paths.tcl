@@ -38,6 +38,24 @@ stage_slack "corrected sample to error product" [reg_pins {u_iq.g_lane*.u_lane.y
 stage_slack "error product to four-lane sum" [reg_pins {u_iq.g_lane*.u_lane.d_*} CLK] [reg_pins {u_iq.sum_*} D]
 stage_slack "four-lane sum to coefficient" [reg_pins {u_iq.sum_*} CLK] [reg_pins {u_iq.acc_*} D]
 
+# Count the failing setup endpoints of each unit, with the worst of each
+puts "Failing setup endpoints by unit, slow corner, stage $stage"
+set failing [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+set units {}
+foreach path $failing {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set unit [lindex [split [plain_name $endpoint] .] 0]
+  if {[string match */* $unit] || ![string match u_* $unit]} {
+    set unit top
+  }
+  dict lappend units $unit [list [get_property $path slack] [get_full_name [get_property $path startpoint]] $endpoint]
+}
+dict for {unit ends} $units {
+  set worst [lindex [lsort -real -index 0 $ends] 0]
+  puts [format "%-10s endpoints %6d  worst %7.3f ns  %s -> %s" $unit [llength $ends] {*}$worst]
+}
+puts [format "%-10s endpoints %6d" total [llength $failing]]
+
 # List every memory's read path and its clock against the flops' mean
 set arrivals {}
 foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
@@ -69,4 +87,56 @@ foreach inst [[ord::get_db_block] getInsts] {
   } else {
     puts [format "%-44s clock %6.3f ns  read slack %6.3f ns" [plain_name $name] $arrival [get_property [lindex $paths 0] slack]]
   }
+}
+
+# Worst setup path into each memory's inputs: address, enable, write data
+puts "Memory input paths, slow corner, stage $stage"
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  foreach {label pattern} {address *_ADDR* enable *_MEN|*_REN|*_WEN|*_RE|*_WE|*_CEN* data *_DIN*} {
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == input"] {
+      if {[regexp "^([string map {* .* | |} $pattern])\$" [get_property $pin lib_pin_name]]} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set paths [find_timing_paths -to $pins -path_delay max -corner slow -group_path_count 1]
+    if {[llength $paths] == 0} {
+      puts [format "MISSING  %-44s %-8s no path" [plain_name $name] $label]
+      continue
+    }
+    set path [lindex $paths 0]
+    puts [format "%-44s %-8s slack %7.3f ns  %s" [plain_name $name] $label [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# Paths of the register-port crossing, held to one period of the capturing clock
+puts "Register-port crossing, slow corner, stage $stage"
+foreach {label from to} [list \
+  "payload into the core" [get_cells {u_bridge.req_hold* u_bridge.hold_*}] [get_clocks clk] \
+  "read data to the port side" [get_cells {u_bridge.ack$* u_bridge.core_rdata*}] [get_clocks reg_clk]] {
+  set paths [find_timing_paths -from $from -to $to -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    puts [format "MISSING  %-30s no path" $label]
+    continue
+  }
+  foreach path $paths {
+    puts [format "%-30s slack %7.3f ns  %s -> %s" $label [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# Paths that end at the core's read data register
+puts "Core read data, slow corner, stage $stage"
+set paths [find_timing_paths -to [reg_pins {u_bridge.core_rdata*} D] -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1]
+foreach path $paths {
+  puts [format "%-30s slack %7.3f ns  %s -> %s" "into core_rdata" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }

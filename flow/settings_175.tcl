@@ -1,0 +1,39 @@
+# Layout settings of the speed grade
+
+# Sourced by settings.tcl for the revision rolloff_175, after the shared
+# settings. The grade keeps the final drop's outline, macros, channels, pins
+# and grid. The derivation is in the specification's section on the speed
+# grade.
+
+# Constraints at 5.714 ns
+set sdc_file [file join $flow_root constraints ${design}_rolloff_175_func.sdc]
+if {[info exists ::env(FLOW_SDC)]} {
+  set sdc_file $::env(FLOW_SDC)
+}
+
+# The final drop's macros: its lane and phase spines, and the roll-off room
+# east of the phase spine
+set spine_x_frozen {855.36 2267.04}
+
+# Utilization of the grade's netlist entering placement in the released core,
+# under the specification's definition: its result, not a target that sizes
+# the core
+set utilization_target 0.66
+
+# Zones from the netlist in hand, the roll-off's cells measured apart and
+# sized into the east room at the same utilization
+set floorplan_zone_areas {}
+set rolloff_in_netlist 1
+set rolloff_utilization $utilization_target
+set rolloff_max_density {}
+
+# Global placement's bin density, above the cells' share of the rows
+set place_density 0.74
+
+# Memory clock lead for the two-port read at 5.714 ns
+set sram_lead 0.85
+
+# Floorplan check: bounds above the grade's own utilization
+set zone_utilization_max_entry [expr {$utilization_target + 0.08}]
+set zone_utilization_max_placed [expr {$utilization_target + 0.17}]
+set utilization_max_placed [expr {$utilization_target + 0.08}]
