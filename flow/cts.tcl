@@ -137,7 +137,11 @@ foreach iterm $sram_pins {
 $sram_root setLocation [$port_box xMin] [expr {[$port_box yMin] - round(4 * $row_height * $dbu)}]
 $sram_root setPlacementStatus PLACED
 detailed_placement
-clock_tree_synthesis {*}$cts_options -clk_nets [list [$sram_net getName]]
+set sram_options $cts_options
+if {$sram_tree_buffers ne {}} {
+  lset sram_options [expr {[lsearch -exact $sram_options -buf_list] + 1}] $sram_tree_buffers
+}
+clock_tree_synthesis {*}$sram_options -clk_nets [list [$sram_net getName]]
 estimate_parasitics -placement
 
 # Delay the memory tree with buffers ahead of its root while it still leads

@@ -220,8 +220,13 @@ set scan_enable_fanout_max 8
 set zone_utilization_ceilings {}
 
 # Clock tree: lead of the memories' clock pins on the flops' mean arrival,
-# aimed at placement
+# aimed at placement, and the buffers of the memories' own tree (empty takes
+# the flops' list)
 set sram_lead 0.4
+set sram_tree_buffers {}
+
+# Routed lead that the clock check accepts, in ns at the slow corner
+set sram_lead_window {0.3 0.5}
 
 # The compact derivative: its outline, zones, channels and pins
 if {$revision eq "rolloff_compact"} {

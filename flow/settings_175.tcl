@@ -30,8 +30,13 @@ set rolloff_max_density {}
 # Global placement's bin density, above the cells' share of the rows
 set place_density 0.74
 
-# Memory clock lead for the two-port read at 5.714 ns
+# Memory clock lead for the two-port read at 5.714 ns. With the flops'
+# buffer list the memories' tree reached only 0.73 ns of lead at the trial's
+# placement, since its wires run up to 1.6 mm from the clock port; the two
+# largest buffers alone gave 0.86 ns.
 set sram_lead 0.85
+set sram_tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set sram_lead_window {0.7 0.9}
 
 # Floorplan check: bounds above the grade's own utilization
 set zone_utilization_max_entry [expr {$utilization_target + 0.08}]

@@ -15,13 +15,13 @@ set def_file [setting CLOCKS_DEF [file join $build_dir 6_final.def]]
 set spef_file [setting CLOCKS_SPEF [file join $build_dir 6_final.spef]]
 
 # Bounds
-# The memories lead the flops by about 0.4 ns at the slow corner, and the
-# port registers sit within 2% of the period of their clock's mean arrival.
-# The kit's Liberty allows a fanout of 8 on clock nets too. Insertion delay
-# and skew at the flops have no target of their own and are only reported,
-# unless a bound is given.
-set lead_min [setting CLOCKS_LEAD_MIN 0.3]
-set lead_max [setting CLOCKS_LEAD_MAX 0.5]
+# The memories lead the flops by the configuration's window at the slow
+# corner, and the port registers sit within 2% of the period of their
+# clock's mean arrival. The kit's Liberty allows a fanout of 8 on clock nets
+# too. Insertion delay and skew at the flops have no target of their own and
+# are only reported, unless a bound is given.
+set lead_min [setting CLOCKS_LEAD_MIN [lindex $sram_lead_window 0]]
+set lead_max [setting CLOCKS_LEAD_MAX [lindex $sram_lead_window 1]]
 set port_share [setting CLOCKS_PORT_SHARE 0.02]
 set fanout_max [setting CLOCKS_FANOUT_MAX 8]
 set skew_max [setting CLOCKS_SKEW_MAX {}]

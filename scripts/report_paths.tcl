@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. flow corners.tcl]
 
 # Read the stage, with its extraction once routed
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "4_cts"}]
+set ::clock_tree_built [expr {$stage ne "4_place"}]
 read_stage [file join $build_dir $stage.odb]
 if {[info exists ::env(REPORT_SPEF)]} {
   read_spef $::env(REPORT_SPEF)
