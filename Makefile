@@ -168,7 +168,8 @@ $(LAYOUT)/2_scan_swap.odb: flow/scan_swap.tcl $(FLOW_COMMON) $(LAYOUT)/1_floorpl
 $(LAYOUT)/3_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(LAYOUT)/2_scan_swap.odb
 	$(PNR) -log $(LAYOUT)/logs/3_pdn.log flow/pdn.tcl
 
-$(LAYOUT)/4_place.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(LAYOUT)/3_pdn.odb
+$(LAYOUT)/4_place.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(LAYOUT)/3_pdn.odb \
+                       $(if $(filter rolloff_175,$(REVISION)),flow/spares.tcl)
 	$(PNR) -log $(LAYOUT)/logs/4_place.log flow/place.tcl
 
 $(LAYOUT)/4_cts.odb: flow/cts.tcl tools/cts_hook.tcl $(CTS_COMMON) $(FUNC_SDC) $(LAYOUT)/4_place.odb
@@ -250,6 +251,13 @@ check-floorplan: $(LAYOUT)/6_final.def
 	CHECK_DEF=$(LAYOUT)/6_final.def $(OPENROAD) scripts/check_floorplan.tcl
 endif
 
+# Spare cell section of the integration notes, from the speed grade's placed layout
+.PHONY: spare-table
+spare-table: $(LAYOUT)/spare_cells.rst
+
+$(LAYOUT)/spare_cells.rst: $(LAYOUT)/4_place.odb scripts/spare_table.py
+	python3 scripts/spare_table.py $(LAYOUT)/4_place.def --lef $(FLOW_LEFS) --out $@
+
 # Constraints and taps on the placed layout
 early: $(LAYOUT)/4_place.odb
 	$(SIGNOFF) --early $(LAYOUT)/4_place.def
@@ -274,18 +282,22 @@ check: check-model check-pin-table
 	$(MAKE) REVISION=rolloff check-revision > $(CI_LOGS)/rolloff.log 2>&1 & rolloff=$$!; \
 	$(MAKE) REVISION=rolloff_eco1 check-eco-function > $(CI_LOGS)/rolloff_eco1.log 2>&1 & eco=$$!; \
 	$(MAKE) REVISION=rolloff_compact check-compact > $(CI_LOGS)/rolloff_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) REVISION=rolloff_175 check-grade > $(CI_LOGS)/rolloff_175.log 2>&1 & grade=$$!; \
 	status=0; \
 	wait $$base || status=1; \
 	wait $$rolloff || status=$$((status + 2)); \
 	wait $$eco || status=$$((status + 4)); \
 	wait $$compact || status=$$((status + 8)); \
-	cat $(CI_LOGS)/base.log $(CI_LOGS)/rolloff.log $(CI_LOGS)/rolloff_eco1.log $(CI_LOGS)/rolloff_compact.log; \
+	wait $$grade || status=$$((status + 16)); \
+	cat $(CI_LOGS)/base.log $(CI_LOGS)/rolloff.log $(CI_LOGS)/rolloff_eco1.log $(CI_LOGS)/rolloff_compact.log $(CI_LOGS)/rolloff_175.log; \
 	test $$((status & 1)) -eq 0 || echo "check: the base revision failed"; \
 	test $$((status & 2)) -eq 0 || echo "check: the final drop failed"; \
 	test $$((status & 4)) -eq 0 || echo "check: ECO 1's function checks failed"; \
 	test $$((status & 8)) -eq 0 || echo "check: the compact derivative failed"; \
+	test $$((status & 16)) -eq 0 || echo "check: the speed grade failed"; \
 	test $$status -eq 0
 	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
+	python3 scripts/compare_macros.py build/$(DESIGN)_rolloff/6_final.def build/$(DESIGN)_rolloff_175/5_2_route.def
 	$(MAKE) REVISION=rolloff_eco1 check-eco-layout
 	$(MAKE) check-release-hashes
 
@@ -296,6 +308,12 @@ check-revision: check-function check-gating gds views check-floorplan early chec
 # and its pin order page. Its function checks are ECO 1's.
 .PHONY: check-compact check-compact-pins
 check-compact: route check-floorplan early check-compact-pins
+
+# The speed grade: its flow through detailed routing from its own synthesis,
+# the floorplan check and the early sign-off run on its placed layout. Its
+# bench runs in the whole sign-off run.
+.PHONY: check-grade
+check-grade: route check-floorplan early
 
 # The released layouts rebuilt byte for byte: their DEF and GDS against the
 # hashes of release 1.1
@@ -371,6 +389,8 @@ signoff:
 	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
 	$(MAKE) REVISION=rolloff_eco1 signoff-revision
 	$(MAKE) REVISION=rolloff_compact signoff-revision
+	$(MAKE) REVISION=rolloff_175 signoff-revision
+	python3 scripts/compare_macros.py build/$(DESIGN)_rolloff/6_final.def build/$(DESIGN)_rolloff_175/6_final.def
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release applies the
 # release bars
@@ -427,6 +447,7 @@ handoff:
 	$(MAKE) REVISION=rolloff handoff-revision
 	$(MAKE) REVISION=rolloff_eco1 handoff-revision
 	$(MAKE) REVISION=rolloff_compact handoff-revision
+	$(MAKE) REVISION=rolloff_175 handoff-revision
 
 handoff-revision: views $(LAYOUT)/6_final_pg.v scripts/handoff.py
 	python3 scripts/handoff.py --revision $(REVISION) --config signoff/$(CONFIG).toml \

@@ -95,6 +95,11 @@ foreach macro [$block getInsts] {
 }
 puts "place: [llength $captured] read capture flops placed at their memories"
 
+# Fix the spare cells among the rows before the logic is placed
+if {[info exists spare_grid]} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # Place the rest
 global_placement -timing_driven -density $place_density
 

@@ -42,3 +42,43 @@ set sram_lead_window {0.7 0.9}
 set zone_utilization_max_entry [expr {$utilization_target + 0.08}]
 set zone_utilization_max_placed [expr {$utilization_target + 0.17}]
 set utilization_max_placed [expr {$utilization_target + 0.08}]
+
+# Spare cells
+
+# Clusters for metal-only changes, in columns spaced evenly from west to east,
+# each column's clusters spread evenly over the rows that it crosses
+set spare_grid {12 5}
+set spare_prefix spare_
+
+# Cells of one cluster by master
+set spare_cells {
+  sg13g2_sdfrbpq_1 4
+  sg13g2_nand2_1   2
+  sg13g2_nand2_2   1
+  sg13g2_nor2_1    2
+  sg13g2_nor2_2    1
+  sg13g2_and2_1    1
+  sg13g2_or2_1     1
+  sg13g2_xor2_1    1
+  sg13g2_a21oi_1   2
+  sg13g2_a22oi_1   1
+  sg13g2_o21ai_1   2
+  sg13g2_inv_2     2
+  sg13g2_inv_4     1
+  sg13g2_buf_2     1
+  sg13g2_buf_4     1
+  sg13g2_mux2_1    2
+}
+
+# Tie the flops' reset high and every other input low, with no more loads on
+# a tie cell than the constraints' fanout limit
+set spare_tie_high_pins {RESET_B}
+set spare_tie_fanout 8
+
+# Keep the clusters clear of the memories' capture rows beyond the halos, and
+# of the port buffers along the core's edges
+set spare_macro_clearance 10.0
+set spare_edge_clearance 20.0
+
+# Floorplan check: largest distance from a placed cell to a cluster's centre
+set spare_reach_max 300.0

@@ -99,6 +99,8 @@ set cells {}
 set cell_area 0.0
 set unplaced 0
 set plain_flops 0
+set spares {}
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -115,6 +117,10 @@ foreach inst [$block getInsts] {
   }
   dict set cell_size $inst [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + [dict get $cell_size $inst]}]
+  if {[info exists spare_prefix] && [string match "$spare_prefix*" [$inst getName]]} {
+    lappend spares $inst
+    set spare_area [expr {$spare_area + [dict get $cell_size $inst]}]
+  }
   if {![$inst isPlaced]} {
     incr unplaced
   }
@@ -300,11 +306,16 @@ if {$core_frozen ne {}} {
       [expr {$core_width * $core_height}] $derived [expr {100.0 * $utilization_target}] [expr {100.0 * $error}]]
 }
 
-# Size the zones from the cells' shares and measure each
+# Size the zones from the logic's shares and measure each. Spare cells have
+# no logic to follow, so they count in the zone where they stand.
 set zone_of [cell_zones $block]
 foreach zone $zones {
   dict set zone_cells $zone 0.0
   dict set zone_placed $zone 0.0
+}
+set logic_area [expr {$cell_area - $spare_area}]
+foreach inst $spares {
+  dict unset zone_of $inst
 }
 dict for {inst zone} $zone_of {
   if {[dict exists $cell_size $inst]} {
@@ -313,14 +324,14 @@ dict for {inst zone} $zone_of {
 }
 if {$rolloff_in_netlist} {
   foreach zone $zones {
-    dict set shares $zone [expr {[dict get $zone_cells $zone] / $cell_area}]
+    dict set shares $zone [expr {[dict get $zone_cells $zone] / $logic_area}]
   }
 } else {
-  set final_area [expr {$cell_area * (1.0 + $rolloff_share)}]
+  set final_area [expr {$logic_area * (1.0 + $rolloff_share)}]
   foreach zone $zones {
     dict set shares $zone [expr {[dict get $zone_cells $zone] / $final_area}]
   }
-  dict set shares east [expr {([dict get $zone_cells east] + $rolloff_share * $cell_area) / $final_area}]
+  dict set shares east [expr {([dict get $zone_cells east] + $rolloff_share * $logic_area) / $final_area}]
 }
 set relative [lmap box $blocked {
   lassign $box x1 y1 x2 y2
@@ -328,15 +339,13 @@ set relative [lmap box $blocked {
 }]
 set columns [placeable_columns $core_width $core_height $relative]
 set bounds [zone_bounds $columns $shares]
-if {$placed} {
-  foreach inst $cells {
-    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
-    set x [expr {($x1 + $x2) / 2.0 - $core_x1}]
-    foreach zone $zones {
-      if {$x < [lindex [dict get $bounds $zone] 1] || $zone eq [lindex $zones end]} {
-        dict set zone_placed $zone [expr {[dict get $zone_placed $zone] + [dict get $cell_size $inst]}]
-        break
-      }
+foreach inst [expr {$placed ? $cells : $spares}] {
+  lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+  set x [expr {($x1 + $x2) / 2.0 - $core_x1}]
+  foreach zone $zones {
+    if {$x < [lindex [dict get $bounds $zone] 1] || $zone eq [lindex $zones end]} {
+      dict set zone_placed $zone [expr {[dict get $zone_placed $zone] + [dict get $cell_size $inst]}]
+      break
     }
   }
 }
@@ -348,7 +357,7 @@ foreach zone $zones {
   }
   lassign [dict get $bounds $zone] begin end
   set area [columns_area_between $columns $begin $end]
-  set load [dict get [expr {$placed ? $zone_placed : $zone_cells}] $zone]
+  set load [expr {[dict get $zone_placed $zone] + ($placed ? 0.0 : [dict get $zone_cells $zone])}]
   set local [expr {$load / max($area, 1e-9)}]
   figure "zone_${zone}_utilization_pct" [format %.1f [expr {100.0 * $local}]]
   verdict "zone $zone" [expr {$local <= $zone_limit}] \
@@ -630,6 +639,133 @@ if {$stitched == 0 && !$placed} {
   }
   verdict "scan enable" [expr {$enables == $total && $widest <= $scan_enable_fanout_max}] \
     "reaches $enables of $total scan enables, widest net $widest loads (limit $scan_enable_fanout_max)"
+}
+
+# Check the spare cells: the clusters, their ties and open outputs, their
+# flops on the core chains, and their reach over the placed cells
+if {[info exists spare_grid] && !$placed && [llength $spares] == 0} {
+  puts "check_floorplan: note  spare cells: placed with the logic"
+} elseif {[info exists spare_grid]} {
+  set cluster_boxes {}
+  set cluster_cells {}
+  set fixed 0
+  set loose {}
+  set driving {}
+  set spare_flops {}
+  set tie_nets {}
+  foreach inst $spares {
+    if {![regexp "^$spare_prefix\\d+" [$inst getName] cluster]} {
+      lappend loose "[$inst getName] in no cluster"
+      continue
+    }
+    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+    if {[dict exists $cluster_boxes $cluster]} {
+      lassign [dict get $cluster_boxes $cluster] bx1 by1 bx2 by2
+      set x1 [expr {min($x1, $bx1)}]
+      set y1 [expr {min($y1, $by1)}]
+      set x2 [expr {max($x2, $bx2)}]
+      set y2 [expr {max($y2, $by2)}]
+    }
+    dict set cluster_boxes $cluster [list $x1 $y1 $x2 $y2]
+    if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+      incr fixed
+    }
+    set master [[$inst getMaster] getName]
+    if {[matches_any $master $tie_cells]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend tie_nets [$iterm getNet]
+        }
+      }
+      continue
+    }
+    dict incr cluster_cells $cluster
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend spare_flops $inst
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$pin ne "Q" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend driving "[plain_name [$inst getName]]/$pin"
+        }
+      } elseif {[$iterm isInputSignal] && $pin ni {CLK SCE SCD}} {
+        set source [expr {$net eq "NULL" ? {} : [driver_of $net]}]
+        if {$source eq {} || ![matches_any [[$source getMaster] getName] $tie_cells]} {
+          lappend loose "[plain_name [$inst getName]]/$pin untied"
+        }
+      }
+    }
+  }
+  set widest_tie 0
+  foreach net $tie_nets {
+    set widest_tie [expr {max($widest_tie, [llength [$net getITerms]] - 1)}]
+  }
+  set sizes [lsort -unique [dict values $cluster_cells]]
+  figure spare_clusters [dict size $cluster_boxes]
+  figure spare_cells [llength $spares]
+  figure spare_area_um2 [format %.0f $spare_area]
+  verdict "spare clusters" [expr {[dict size $cluster_boxes] == [tcl::mathop::* {*}$spare_grid] && [llength $sizes] == 1
+      && $fixed == [llength $spares]}] \
+    [format "%d clusters of %s spare cells, %d cells with ties, %.0f um2, %d fixed" [dict size $cluster_boxes] \
+      [join $sizes /] [llength $spares] $spare_area $fixed]
+  verdict "spare ties" [expr {[llength $loose] == 0 && [llength $driving] == 0 && $widest_tie <= $spare_tie_fanout}] \
+    [format "%d inputs untied, %d outputs driving logic, widest tie net %d loads (limit %d)" \
+      [llength $loose] [llength $driving] $widest_tie $spare_tie_fanout]
+  foreach line [lrange [concat $loose $driving] 0 9] {
+    puts "check_floorplan:   $line"
+  }
+
+  # Count the spare flops clocked by clk and on a core chain
+  set on_core 0
+  foreach inst $spare_flops {
+    if {[info exists in_chain] && [dict exists $in_chain $inst] && [dict get $in_chain $inst] > 0
+        && [dict exists $domain $inst] && [dict get $domain $inst] eq $scan_core_clock} {
+      incr on_core
+    }
+  }
+  verdict "spare flops" [expr {$on_core == [llength $spare_flops] && $on_core > 0}] \
+    "$on_core of [llength $spare_flops] on $scan_core_clock and on the core chains"
+
+  # Measure from each placed cell's centre to the nearest cluster's centre
+  if {$placed} {
+    set centres {}
+    foreach box [dict values $cluster_boxes] {
+      lassign $box x1 y1 x2 y2
+      lappend centres [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]
+    }
+    set spare_set {}
+    foreach inst $spares {
+      dict set spare_set $inst 1
+    }
+    set reach 0.0
+    set farthest {none 0.0 0.0}
+    foreach inst $cells {
+      if {[dict exists $spare_set $inst]} {
+        continue
+      }
+      lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+      set x [expr {($x1 + $x2) / 2.0}]
+      set y [expr {($y1 + $y2) / 2.0}]
+      set nearest 1e18
+      foreach {cx cy} $centres {
+        set square [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+        if {$square < $nearest} {
+          set nearest $square
+        }
+      }
+      if {$nearest > $reach} {
+        set reach $nearest
+        set farthest [list [plain_name [$inst getName]] $x $y]
+      }
+    }
+    set reach [expr {sqrt($reach)}]
+    figure spare_reach_um [format %.1f $reach]
+    verdict "spare reach" [expr {[llength $centres] > 0 && $reach <= $spare_reach_max}] \
+      [format "every placed cell within %.1f um of a cluster's centre (limit %.0f um), farthest %s at %.1f %.1f um" \
+        $reach $spare_reach_max {*}$farthest]
+  }
 }
 
 puts "check_floorplan: $passed passed, $failed failed"
