@@ -83,18 +83,28 @@ set_output_delay {*}$port_clock -min 0.0 [get_ports {scan_out[0]}]
 
 # Register-port crossing
 # The register side loads the payload (hold_addr, hold_write, hold_wdata)
-# on the edge that raises req_hold, and the core captures nothing derived
-# from it until two clk edges after the first synchronizer stage samples
-# req_hold high. A bound of one clk period keeps every payload bit settled
-# with half of that window to spare. Hold is not checked across the clocks.
+# on the edge that raises req_hold. The core copies it into its access
+# register (u_regs.access_*, select_*) on every clk edge while no access is
+# presented, for the last time on the edge that raises acc_valid, which
+# comes one clk period after the first synchronizer stage can first sample
+# req_hold high. A bound of one clk period settles every payload bit by that
+# edge. Hold is not checked across the clocks.
 set port_launch [get_cells {u_bridge.req_hold* u_bridge.hold_*}]
 set_max_delay 5.714 -ignore_clock_latency -from $port_launch -to [get_clocks clk]
 set_false_path -hold -from $port_launch -to [get_clocks clk]
 
-# The core loads core_rdata on the edge that raises ack and holds both until
-# the request falls. The register side captures core_rdata two reg_clk
-# edges after the first stage of its ack synchronizer samples ack high, so
-# a bound of one reg_clk period leaves half of that window.
+# Bound the payload into the access register to one period less 1 ns. The
+# first stage can sample req_hold high just after the payload left its
+# registers, so the one-period bound alone leaves only req_hold's own path
+# as spare; this keeps 1 ns whatever the phase of the two clocks.
+set access_register [get_cells {u_regs.access_* u_regs.select_* u_regs.g_rolloff.select_*}]
+set_max_delay 4.714 -ignore_clock_latency -from $port_launch -to $access_register
+
+# core_rdata follows the read data until the edge that raises ack, and then
+# holds with ack until the request falls. The register side captures
+# core_rdata two reg_clk edges after the first stage of its ack synchronizer
+# samples ack high, so a bound of one reg_clk period leaves half of that
+# window.
 set core_launch [get_cells {u_bridge.ack$* u_bridge.core_rdata*}]
 set_max_delay 25.0 -ignore_clock_latency -from $core_launch -to [get_clocks reg_clk]
 set_false_path -hold -from $core_launch -to [get_clocks reg_clk]

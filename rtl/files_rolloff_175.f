@@ -25,6 +25,6 @@ build/coypu_demod_rolloff_eco1/src/rtl/rolloff_delay.sv
 build/coypu_demod_rolloff_eco1/src/rtl/rolloff.sv
 build/coypu_demod_rolloff_eco1/src/rtl/stream_framer.sv
 build/coypu_demod_rolloff_eco1/src/rtl/aline_tracker.sv
-build/coypu_demod_rolloff_eco1/src/rtl/reg_bridge.sv
-build/coypu_demod_rolloff_eco1/src/rtl/reg_file.sv
+rtl/grade_175/reg_bridge.sv
+rtl/grade_175/reg_file.sv
 build/coypu_demod_rolloff_eco1/src/rtl/coypu_demod.sv

@@ -67,7 +67,7 @@ reason = "the bridge's request and acknowledge, each through a two-flop synchron
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.hold_addr", "u_bridge.hold_wdata", "u_bridge.hold_write"]
-reason = "the request payload, held from before req rises until ack is seen, and read by the core only in the cycle after its req synchronizer shows the request"
+reason = "the request payload, held from before req rises until ack is seen, and copied by the core into its access register only while its req synchronizer presents no access, then held while the access is presented"
 
 [[crossing]]
 scheme = "qualified"
