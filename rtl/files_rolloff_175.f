@@ -8,21 +8,21 @@ build/coypu_demod_rolloff_eco1/src/rtl/sram_sp_256x64.sv
 build/coypu_demod_rolloff_eco1/src/rtl/sram_tp_256x32.sv
 build/coypu_demod_rolloff_eco1/src/rtl/fft_pkg.sv
 build/coypu_demod_rolloff_eco1/src/rtl/fft_twiddle_rom.sv
-build/coypu_demod_rolloff_eco1/src/rtl/cmul16.sv
+rtl/grade_175/cmul16.sv
 build/coypu_demod_rolloff_eco1/src/rtl/iq_lane.sv
 build/coypu_demod_rolloff_eco1/src/rtl/iq_correct.sv
 build/coypu_demod_rolloff_eco1/src/rtl/window_mult.sv
 build/coypu_demod_rolloff_eco1/src/rtl/fft_phase_counter.sv
 build/coypu_demod_rolloff_eco1/src/rtl/fft_sdf_stage.sv
-build/coypu_demod_rolloff_eco1/src/rtl/fft_twiddle8.sv
-build/coypu_demod_rolloff_eco1/src/rtl/fft_cmul.sv
+rtl/grade_175/fft_twiddle8.sv
+rtl/grade_175/fft_cmul.sv
 build/coypu_demod_rolloff_eco1/src/rtl/fft_lane128.sv
 build/coypu_demod_rolloff_eco1/src/rtl/fft_exchange.sv
 build/coypu_demod_rolloff_eco1/src/rtl/fft512.sv
 build/coypu_demod_rolloff_eco1/src/rtl/fold_unwrap.sv
 build/coypu_demod_rolloff_eco1/src/rtl/phase_correct.sv
 build/coypu_demod_rolloff_eco1/src/rtl/rolloff_delay.sv
-build/coypu_demod_rolloff_eco1/src/rtl/rolloff.sv
+rtl/grade_175/rolloff.sv
 build/coypu_demod_rolloff_eco1/src/rtl/stream_framer.sv
 build/coypu_demod_rolloff_eco1/src/rtl/aline_tracker.sv
 rtl/grade_175/reg_bridge.sv
