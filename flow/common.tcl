@@ -302,3 +302,22 @@ proc macro_pin_strips {block layer_name} {
   }
   return $strips
 }
+
+# Give the memories' clock pins the lead that the clock tree will build, for
+# timing with ideal clocks before the tree
+proc lead_memory_clocks {lead} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name $::sram_clock_pins {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set_clock_latency [expr {-$lead}] [sta::db_to_sta_pin $iterm]
+        incr count
+      }
+    }
+  }
+  puts [format "timing: %d memory clock pins %.3f ns ahead of the ideal clock" $count $lead]
+}

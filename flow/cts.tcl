@@ -85,14 +85,13 @@ proc report_tree {label} {
 
 # Take the memories' clock pins off the clock, so that the tree balances the
 # flops alone
-set sram_clock_pin_names {A_CLK B_CLK}
 set clock_net [[$block findBTerm $scan_core_clock] getNet]
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  foreach name $sram_clock_pin_names {
+  foreach name $sram_clock_pins {
     set iterm [$inst findITerm $name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue

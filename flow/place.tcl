@@ -19,6 +19,9 @@ read_sdc $sdc_file
 source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
+if {$place_sram_lead ne {}} {
+  lead_memory_clocks $place_sram_lead
+}
 
 # Place each memory's read capture flops at its output pins, fixed through
 # global placement. A read leaves about 0.3 ns for the wire, and the placer

@@ -160,3 +160,32 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   puts [format "scan stitch: chain %2d on %-7s %5d flops, ends on %s" $k [dict get $domain [lindex $chain 0]] \
     [llength $chain] [plain_name [[lindex $chain end] getName]]]
 }
+
+# Give each long hop a buffer beside the flop that drives it, so that the
+# flop's functional loads do not wait on the hop's wire
+if {$scan_hop_buffer_min ne {}} {
+  set hop_master [$db findMaster $scan_hop_buffer]
+  set hop_length [expr {round($scan_hop_buffer_min * $dbu)}]
+  set hops 0
+  foreach chain $chains {
+    foreach driver [lrange $chain 0 end-1] inst [lrange $chain 1 end] {
+      lassign [$driver getLocation] x1 y1
+      lassign [$inst getLocation] x2 y2
+      if {abs($x2 - $x1) + abs($y2 - $y1) <= $hop_length} {
+        continue
+      }
+      set scan_input [$inst findITerm SCD]
+      set hop_source [$scan_input getNet]
+      set buffer [odb::dbInst_create $block $hop_master "scan_hop_buffer_$hops"]
+      set hop_net [odb::dbNet_create $block "scan_hop_$hops"]
+      $scan_input disconnect
+      [$buffer findITerm A] connect $hop_source
+      [$buffer findITerm X] connect $hop_net
+      $scan_input connect $hop_net
+      $buffer setLocation $x1 $y1
+      $buffer setPlacementStatus PLACED
+      incr hops
+    }
+  }
+  puts "scan stitch: $hops hops over $scan_hop_buffer_min um buffered at their drivers"
+}

@@ -205,6 +205,11 @@ set scan_band_height 40.0
 set scan_out_gate sg13g2_and2_1
 set scan_out_buffer sg13g2_buf_1
 
+# Chain hops longer than this many um get a buffer at their driver; empty
+# leaves every hop on the driving flop's output
+set scan_hop_buffer_min {}
+set scan_hop_buffer sg13g2_buf_2
+
 # Floorplan check
 set outline_tolerance 0.02
 set aspect_ratio_tolerance 0.1
@@ -227,6 +232,11 @@ set sram_tree_buffers {}
 
 # Routed lead that the clock check accepts, in ns at the slow corner
 set sram_lead_window {0.3 0.5}
+
+# Memory clock pins, and the lead that placement's ideal clocks give them;
+# empty leaves them on the ideal clock
+set sram_clock_pins {A_CLK B_CLK}
+set place_sram_lead {}
 
 # The compact derivative: its outline, zones, channels and pins
 if {$revision eq "rolloff_compact"} {

@@ -38,6 +38,10 @@ set sram_lead 0.85
 set sram_tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set sram_lead_window {0.7 0.9}
 
+# Let placement time the memories with that lead, and buffer long chain hops
+set place_sram_lead $sram_lead
+set scan_hop_buffer_min 100.0
+
 # Floorplan check: bounds above the grade's own utilization
 set zone_utilization_max_entry [expr {$utilization_target + 0.08}]
 set zone_utilization_max_placed [expr {$utilization_target + 0.17}]

@@ -13,6 +13,8 @@ if {[info exists ::env(REPORT_SPEF)]} {
 }
 if {$stage ne "4_place"} {
   set_propagated_clock [all_clocks]
+} elseif {$place_sram_lead ne {}} {
+  lead_memory_clocks $place_sram_lead
 }
 
 # Worst setup path of one register-to-register stage at the slow corner
