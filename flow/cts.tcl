@@ -137,6 +137,9 @@ $sram_root setLocation [$port_box xMin] [expr {[$port_box yMin] - round(4 * $row
 $sram_root setPlacementStatus PLACED
 detailed_placement
 set sram_options $cts_options
+if {[info exists sram_cts_options]} {
+  set sram_options $sram_cts_options
+}
 if {$sram_tree_buffers ne {}} {
   lset sram_options [expr {[lsearch -exact $sram_options -buf_list] + 1}] $sram_tree_buffers
 }

@@ -230,6 +230,9 @@ set zone_utilization_ceilings {}
 set sram_lead 0.4
 set sram_tree_buffers {}
 
+# Skew bound of the memories' own tree, in ns; empty takes the flops' bound
+set sram_tree_skew {}
+
 # Routed lead that the clock check accepts, in ns at the slow corner
 set sram_lead_window {0.3 0.5}
 

@@ -36,6 +36,11 @@ set place_density 0.74
 # largest buffers alone gave 0.86 ns.
 set sram_lead 0.85
 set sram_tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
+
+# Each memory is timed against its own clock pin, so their tree needs no
+# tight balance. Under the flops' bound of 0.15 ns the tree delayed the
+# nearer memories and the lead fell to 0.80 ns; at 0.4 ns it gave 0.89 ns.
+set sram_tree_skew 0.4
 set sram_lead_window {0.7 0.9}
 
 # Let placement time the memories with that lead, and buffer long chain hops
