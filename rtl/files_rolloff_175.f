@@ -9,8 +9,8 @@ build/coypu_demod_rolloff_eco1/src/rtl/sram_tp_256x32.sv
 build/coypu_demod_rolloff_eco1/src/rtl/fft_pkg.sv
 build/coypu_demod_rolloff_eco1/src/rtl/fft_twiddle_rom.sv
 rtl/grade_175/cmul16.sv
-build/coypu_demod_rolloff_eco1/src/rtl/iq_lane.sv
-build/coypu_demod_rolloff_eco1/src/rtl/iq_correct.sv
+rtl/grade_175/iq_lane.sv
+rtl/grade_175/iq_correct.sv
 build/coypu_demod_rolloff_eco1/src/rtl/window_mult.sv
 build/coypu_demod_rolloff_eco1/src/rtl/fft_phase_counter.sv
 build/coypu_demod_rolloff_eco1/src/rtl/fft_sdf_stage.sv

@@ -1,0 +1,180 @@
+// IQ imbalance correction and calibration loop, 175 MHz grade
+
+module iq_correct (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [47:0] x_i,
+  input  logic [47:0] x_q,
+  input  logic        x_start,
+  input  logic        x_frame,
+  input  logic        x_sample,
+  input  logic [11:0] x_tag,
+  output logic [47:0] y_i,
+  output logic [47:0] y_q,
+  output logic        y_start,
+  output logic        y_frame,
+  output logic [11:0] y_tag,
+  input  logic        cal_enable,
+  input  logic        coef_load_g,
+  input  logic        coef_load_p,
+  input  logic [9:0]  coef_wdata,
+  output logic [9:0]  coef_g,
+  output logic [9:0]  coef_p
+);
+
+  logic               frame_x;
+  logic               frame_err;
+  logic               sample_x;
+  logic               sample_y;
+  logic               sample_err;
+  logic               sample_sum;
+  logic               start_x;
+  logic [11:0]        tag_x;
+  logic               gate_enable;
+  logic               gclk;
+  logic [14:0]        d_square_i [4];
+  logic [14:0]        d_square_q [4];
+  logic signed [11:0] d_cross_low [4];
+  logic signed [11:0] d_cross_high [4];
+  logic signed [17:0] sum_g;
+  logic signed [17:0] sum_p;
+  logic signed [21:0] acc_g;
+  logic signed [21:0] acc_p;
+  logic signed [22:0] next_g;
+  logic signed [22:0] next_p;
+  logic signed [21:0] step_g;
+  logic signed [21:0] step_p;
+  logic               update_g;
+  logic               update_p;
+  logic [1:0][9:0]    acc_g_lane [4];
+  logic [1:0][9:0]    acc_p_lane [4];
+
+  // Saturate to 22 bits
+  function automatic logic signed [21:0] sat22(input logic signed [22:0] value);
+    if (value[22] != value[21]) begin
+      return value[22] ? 22'sh200000 : 22'sh1fffff;
+    end
+    return value[21:0];
+  endfunction
+
+  // Track frame, sample, start and tag through the stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_x <= 1'b0;
+      y_frame <= 1'b0;
+      frame_err <= 1'b0;
+      sample_x <= 1'b0;
+      sample_y <= 1'b0;
+      sample_err <= 1'b0;
+      sample_sum <= 1'b0;
+      start_x <= 1'b0;
+      y_start <= 1'b0;
+      tag_x <= '0;
+      y_tag <= '0;
+    end else begin
+      frame_x <= x_frame;
+      y_frame <= frame_x;
+      frame_err <= y_frame;
+      sample_x <= x_sample;
+      sample_y <= sample_x;
+      sample_err <= sample_y;
+      sample_sum <= sample_err;
+      start_x <= x_start;
+      y_start <= start_x;
+      tag_x <= x_tag;
+      y_tag <= tag_x;
+    end
+  end
+
+  // Clock the datapath until the last beat has reached the sum register
+  assign gate_enable = x_frame | frame_x | y_frame | frame_err;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // Correct each lane and form its error products
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    iq_lane u_lane (
+      .clk          (gclk),
+      .sample       (x_sample),
+      .in_i         (x_i[12*k+11:12*k]),
+      .in_q         (x_q[12*k+11:12*k]),
+      .g            (acc_g_lane[k]),
+      .p            (acc_p_lane[k]),
+      .y_i          (y_i[12*k+11:12*k]),
+      .y_q          (y_q[12*k+11:12*k]),
+      .d_square_i   (d_square_i[k]),
+      .d_square_q   (d_square_q[k]),
+      .d_cross_low  (d_cross_low[k]),
+      .d_cross_high (d_cross_high[k])
+    );
+  end
+
+  // Sum the error products over the lanes from their parts
+  always_ff @(posedge gclk) begin
+    sum_g <= 18'(d_square_i[0]) - 18'(d_square_q[0])
+           + 18'(d_square_i[1]) - 18'(d_square_q[1])
+           + 18'(d_square_i[2]) - 18'(d_square_q[2])
+           + 18'(d_square_i[3]) - 18'(d_square_q[3]);
+    sum_p <= 18'(d_cross_low[0]) + (18'(d_cross_high[0]) <<< 4)
+           + 18'(d_cross_low[1]) + (18'(d_cross_high[1]) <<< 4)
+           + 18'(d_cross_low[2]) + (18'(d_cross_high[2]) <<< 4)
+           + 18'(d_cross_low[3]) + (18'(d_cross_high[3]) <<< 4);
+  end
+
+  // Subtract the error sum from the coefficients
+  // The sum register holds a stale value while the gate is off, so the step
+  // is taken only when it carries a valid beat. The accumulators stay on the
+  // free clock, because a register load must reach them while the stream is idle.
+  assign next_g = 23'(acc_g) - 23'(sum_g);
+  assign next_p = 23'(acc_p) - 23'(sum_p);
+  assign step_g = coef_load_g ? {coef_wdata, 12'd0} : sat22(next_g);
+  assign step_p = coef_load_p ? {coef_wdata, 12'd0} : sat22(next_p);
+  assign update_g = coef_load_g || (cal_enable && sample_sum);
+  assign update_p = coef_load_p || (cal_enable && sample_sum);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_g <= '0;
+      acc_p <= '0;
+    end else begin
+      if (update_g) begin
+        acc_g <= step_g;
+      end
+      if (update_p) begin
+        acc_p <= step_p;
+      end
+    end
+  end
+
+  // Copy the coefficients to each lane, once for each of its two sums
+  // A copy drives the selects of one sum only, so that no coefficient bit
+  // drives all four lanes. The copies load with the accumulators, so the
+  // loop keeps its four registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        acc_g_lane[k] <= '0;
+        acc_p_lane[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (update_g) begin
+          acc_g_lane[k] <= {2{step_g[21:12]}};
+        end
+        if (update_p) begin
+          acc_p_lane[k] <= {2{step_p[21:12]}};
+        end
+      end
+    end
+  end
+
+  assign coef_g = acc_g[21:12];
+  assign coef_p = acc_p[21:12];
+
+endmodule
