@@ -18,7 +18,7 @@ set spine_x_frozen {855.36 2267.04}
 # Utilization of the grade's netlist entering placement in the released core,
 # under the specification's definition: its result, not a target that sizes
 # the core
-set utilization_target 0.66
+set utilization_target 0.649
 
 # Zones from the netlist in hand, the roll-off's cells measured apart and
 # sized into the east room at the same utilization
@@ -47,10 +47,20 @@ set sram_lead_window {0.7 0.9}
 set place_sram_lead $sram_lead
 set scan_hop_buffer_min 100.0
 
-# Floorplan check: bounds above the grade's own utilization
+# Floorplan check: bounds above the grade's own utilization, and each
+# zone's own ceiling entering placement and placed. The zones enter at
+# 64.1% and place at 66.4 to 66.8% (run G1); the lanes and exchange zones,
+# which hold the lane bands and the crossing between lanes and unwrap, have
+# the lowest.
 set zone_utilization_max_entry [expr {$utilization_target + 0.08}]
 set zone_utilization_max_placed [expr {$utilization_target + 0.17}]
 set utilization_max_placed [expr {$utilization_target + 0.08}]
+set zone_utilization_ceilings {
+  west     {0.69 0.71}
+  lanes    {0.68 0.70}
+  exchange {0.68 0.70}
+  east     {0.69 0.71}
+}
 
 # Spare cells
 
