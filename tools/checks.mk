@@ -188,3 +188,110 @@ check-eco-sees-change: $(RTL_LIST) $(RTL_FILES) $(DESIGN_JSON) $(ECO_RELEASE_LIS
 	  echo "CHECK-ECO-SEES-CHANGE FAIL"; \
 	  exit 1; \
 	fi
+
+# Speed grade: each of its own modules against ECO 1's copy, cycle by cycle
+# A bench runs the grade's module beside the released one, whose module
+# names take the suffix _released, and passes only on its own pass line, so
+# a build error or a run that stops early fails. iq_correct runs with its
+# lanes, and the register file with the bridge.
+GRADE_UNITS_DIR   ?= $(BUILD)/grade_units
+GRADE_UNITS_SEED  ?= 1
+GRADE_UNITS_BENCH := tests/grade_175
+GRADE_UNITS_RTL   := rtl/grade_175
+GRADE_UNITS       := iq_correct cmul16 fft_cmul fft_twiddle8 rolloff reg_port
+GRADE_UNIT_FAULTS := $(sort $(wildcard $(GRADE_UNITS_BENCH)/faults/*.patch))
+GRADE_UNITS_FILES := $(GRADE_UNITS_BENCH)/grade_unit_pkg.sv $(foreach unit,$(GRADE_UNITS),$(GRADE_UNITS_BENCH)/$(unit)_tb.sv)
+
+# The grade's modules of each bench, and the released files that they need
+GRADE_MODULES_iq_correct   := iq_lane iq_correct
+GRADE_MODULES_cmul16       := cmul16
+GRADE_MODULES_fft_cmul     := fft_cmul
+GRADE_MODULES_fft_twiddle8 := fft_twiddle8
+GRADE_MODULES_rolloff      := rolloff
+GRADE_MODULES_reg_port     := reg_bridge reg_file
+GRADE_SUPPORT_iq_correct   := clock_gate
+GRADE_SUPPORT_fft_cmul     := fft_pkg
+GRADE_SUPPORT_fft_twiddle8 := fft_pkg
+GRADE_SUPPORT_rolloff      := clock_gate
+GRADE_SUPPORT_reg_port     := revision_rolloff sync_2ff
+
+# Build and run one bench: $(1) bench, $(2) folder of the grade's modules,
+# $(3) output folder, $(4) log
+GRADE_UNIT_RENAME = $(foreach name,$(GRADE_MODULES_$(1)),-e 's/\<$(name)\>/$(name)_released/g')
+GRADE_UNIT_RUN = mkdir -p $(3) && \
+  ( $(foreach module,$(GRADE_MODULES_$(1)),sed $(call GRADE_UNIT_RENAME,$(1)) $(RTL_DIR)/$(module).sv > $(3)/$(module)_released.sv &&) \
+    $(SIMULATE) --build-threads 4 --seed $(GRADE_UNITS_SEED) $(GRADE_UNITS_BENCH)/grade_unit_pkg.sv \
+    $(foreach module,$(GRADE_SUPPORT_$(1)),$(RTL_DIR)/$(module).sv) \
+    $(foreach module,$(GRADE_MODULES_$(1)),$(2)/$(module).sv $(3)/$(module)_released.sv) \
+    $(GRADE_UNITS_BENCH)/$(1)_tb.sv --top $(1)_tb ) > $(4) 2>&1 || true
+
+# The bench of a fault patch, from its line "Bench: NAME"
+GRADE_FAULT_BENCH = $(shell sed -n 's/^Bench: //p' $(1))
+
+# Run one bench on the grade's own files
+GRADE_UNIT_CHECK = \
+  log=$(GRADE_UNITS_DIR)/clean/$(1).log; \
+  echo "check-grade-units: $(1), grade's $(GRADE_MODULES_$(1)) against ECO 1's"; \
+  start=$$SECONDS; \
+  $(call GRADE_UNIT_RUN,$(1),$(GRADE_UNITS_RTL),$(GRADE_UNITS_DIR)/clean/$(1),$$log); \
+  if grep -q '^GRADE UNIT PASS: $(1): ' $$log; then \
+    echo "$$(grep '^GRADE UNIT PASS: ' $$log), $$((SECONDS - start)) s"; \
+  else \
+    grep -E '^GRADE UNIT FAIL|^FATAL|^ERROR|error' $$log | head -5 || true; \
+    echo "check-grade-units: $(1) did not pass, its log ends with: $$(tail -n 1 $$log)"; \
+    failed=1; \
+  fi;
+
+# Run the bench of one fault patch on a patched copy of the grade's files
+# A fault counts as caught only on the bench's mismatch line, so a build
+# error or a stimulus that falls short is never taken for a catch.
+GRADE_FAULT_CHECK = \
+  name=$(basename $(notdir $(1))); \
+  bench=$(call GRADE_FAULT_BENCH,$(1)); \
+  copy=$(GRADE_UNITS_DIR)/faults/$$name; \
+  log=$$copy/$$bench.log; \
+  echo "check-grade-units-faults: $$name, expecting a mismatch in $$bench"; \
+  mkdir -p $$copy/$(GRADE_UNITS_RTL); \
+  cp $(GRADE_UNITS_RTL)/*.sv $$copy/$(GRADE_UNITS_RTL)/; \
+  if [ -z "$$bench" ] || [ -z "$(filter $(call GRADE_FAULT_BENCH,$(1)),$(GRADE_UNITS))" ] \
+     || ! patch -s -p1 -d $$copy < $(1); then \
+    echo "check-grade-units-faults: $(1) names no bench or does not apply"; \
+    failed=1; \
+  else \
+    $(call GRADE_UNIT_RUN,$(call GRADE_FAULT_BENCH,$(1)),$$copy/$(GRADE_UNITS_RTL),$$copy/build,$$log); \
+    caught=$$(grep "^GRADE UNIT FAIL: $$bench: first mismatch at " $$log || true); \
+    if [ -n "$$caught" ]; then \
+      echo "$$caught"; \
+    else \
+      grep -E '^GRADE UNIT|^FATAL|^ERROR|error' $$log | head -5 || true; \
+      echo "check-grade-units-faults: $$name not caught, its log ends with: $$(tail -n 1 $$log)"; \
+      failed=1; \
+    fi; \
+  fi;
+
+.PHONY: check-grade-units check-grade-units-faults
+
+check-grade-units: $(ECO_LIST) $(GRADE_UNITS_FILES)
+	@test "$(REVISION)" = rolloff_175 || { echo "check-grade-units: run it with REVISION=rolloff_175"; exit 1; }
+	rm -rf $(GRADE_UNITS_DIR)/clean
+	@failed=0; \
+	$(foreach unit,$(GRADE_UNITS),$(call GRADE_UNIT_CHECK,$(unit))) \
+	if [ $$failed -eq 0 ]; then \
+	  echo "CHECK-GRADE-UNITS PASS: $(words $(GRADE_UNITS)) benches, $(words $(foreach unit,$(GRADE_UNITS),$(GRADE_MODULES_$(unit)))) grade modules matched ECO 1's"; \
+	else \
+	  echo "CHECK-GRADE-UNITS FAIL"; \
+	  exit 1; \
+	fi
+
+check-grade-units-faults: $(ECO_LIST) $(GRADE_UNITS_FILES) $(GRADE_UNIT_FAULTS)
+	@test "$(REVISION)" = rolloff_175 || { echo "check-grade-units-faults: run it with REVISION=rolloff_175"; exit 1; }
+	rm -rf $(GRADE_UNITS_DIR)/faults
+	@failed=0; \
+	test -n "$(GRADE_UNIT_FAULTS)" || { echo "check-grade-units-faults: no fault patches"; failed=1; }; \
+	$(foreach patch,$(GRADE_UNIT_FAULTS),$(call GRADE_FAULT_CHECK,$(patch))) \
+	if [ $$failed -eq 0 ]; then \
+	  echo "CHECK-GRADE-UNITS-FAULTS PASS: $(words $(GRADE_UNIT_FAULTS)) faults caught"; \
+	else \
+	  echo "CHECK-GRADE-UNITS-FAULTS FAIL"; \
+	  exit 1; \
+	fi
