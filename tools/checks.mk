@@ -295,3 +295,72 @@ check-grade-units-faults: $(ECO_LIST) $(GRADE_UNITS_FILES) $(GRADE_UNIT_FAULTS)
 	  echo "CHECK-GRADE-UNITS-FAULTS FAIL"; \
 	  exit 1; \
 	fi
+
+# Speed grade: the bench's register run from random power-up states
+# The bench starts every flop at 0, so a register that the core reset fails
+# to clear can pass it: sign-off's mutant 104 of run G2 leaves the grade's
+# wait_window without its reset and survived. Here the clean RTL must pass
+# from every seed, and each mutant patch must fail from at least one seed
+# with a register read error, so a build error or a crash is never taken
+# for a catch.
+GRADE_POWER_UP_DIR     ?= $(BUILD)/grade_power_up
+GRADE_POWER_UP_SEEDS   := 1 2 3 4
+GRADE_POWER_UP_RUN     := +test=regs,enable
+GRADE_POWER_UP_MUTANTS := $(sort $(wildcard tests/grade_175/mutants/*.patch))
+GRADE_POWER_UP_BENCH    = $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["files"])')
+GRADE_POWER_UP_SIMULATE = $(SIMULATE) --build-threads 4 $(1) $(GRADE_POWER_UP_BENCH) -I$(ECO_SRC)/tests/cases \
+                          -DCASES_DIR='"$(ECO_SRC)/tests/cases"' --top coypu_demod_tb \
+                          --two-state=random:$(2) --two-state-module $(DESIGN) $(GRADE_POWER_UP_RUN)
+
+.PHONY: check-grade-power-up
+
+check-grade-power-up: $(RTL_LIST) $(RTL_FILES) $(DESIGN_JSON) $(GRADE_POWER_UP_MUTANTS)
+	@test "$(REVISION)" = rolloff_175 || { echo "check-grade-power-up: run it with REVISION=rolloff_175"; exit 1; }
+	rm -rf $(GRADE_POWER_UP_DIR)
+	mkdir -p $(GRADE_POWER_UP_DIR)
+	@failed=0; \
+	test -n "$(GRADE_POWER_UP_MUTANTS)" || { echo "check-grade-power-up: no mutant patches"; failed=1; }; \
+	for seed in $(GRADE_POWER_UP_SEEDS); do \
+	  log=$(GRADE_POWER_UP_DIR)/clean_$$seed.log; \
+	  echo "check-grade-power-up: clean RTL, power-up seed $$seed"; \
+	  $(call GRADE_POWER_UP_SIMULATE,$(RTL_FILES),$$seed) > $$log 2>&1 || true; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log; then \
+	    echo "check-grade-power-up: clean RTL, seed $$seed: BENCH PASS"; \
+	  else \
+	    grep -E '^(ERROR|BENCH FAIL)' $$log | head -5 || true; \
+	    echo "check-grade-power-up: clean RTL failed from seed $$seed, see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	for patch in $(GRADE_POWER_UP_MUTANTS); do \
+	  name=$$(basename $$patch .patch); \
+	  copy=$(GRADE_POWER_UP_DIR)/$$name; \
+	  mkdir -p $$copy/rtl; \
+	  cp -r rtl/grade_175 $$copy/rtl/; \
+	  if ! patch -s -p1 -d $$copy < $$patch; then \
+	    echo "check-grade-power-up: $$patch does not apply"; \
+	    failed=1; \
+	    continue; \
+	  fi; \
+	  rtl=$$(sed -e 's/#.*//' -e "s|^rtl/grade_175/|$$copy/rtl/grade_175/|" $(RTL_LIST)); \
+	  caught=0; \
+	  for seed in $(GRADE_POWER_UP_SEEDS); do \
+	    log=$$copy/seed_$$seed.log; \
+	    $(call GRADE_POWER_UP_SIMULATE,$$rtl,$$seed) > $$log 2>&1 || true; \
+	    if tail -n 1 $$log | grep -q '^BENCH FAIL: ' && grep -qE '^ERROR at .* read 0x' $$log; then \
+	      echo "check-grade-power-up: $$name caught from seed $$seed: $$(grep -m 1 '^ERROR at ' $$log)"; \
+	      caught=1; \
+	      break; \
+	    fi; \
+	  done; \
+	  if [ $$caught -eq 0 ]; then \
+	    echo "check-grade-power-up: $$name not caught from seeds $(GRADE_POWER_UP_SEEDS)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then \
+	  echo "CHECK-GRADE-POWER-UP PASS: $(words $(GRADE_POWER_UP_SEEDS)) clean runs, $(words $(GRADE_POWER_UP_MUTANTS)) mutants caught"; \
+	else \
+	  echo "CHECK-GRADE-POWER-UP FAIL"; \
+	  exit 1; \
+	fi
