@@ -35,7 +35,7 @@ rename set_load set_load_kept
 proc set_driving_cell {args} {}
 proc set_load {args} {}
 set ::clock_tree_built 1
-read_sdc [file join $flow_root constraints ${design}_$mode.sdc]
+read_sdc [expr {$mode eq "func" ? $sdc_file : [file join $flow_root constraints ${design}_$mode.sdc]}]
 rename set_driving_cell {}
 rename set_load {}
 rename set_driving_cell_kept set_driving_cell

@@ -22,7 +22,7 @@ set signoff_dir [setting FLAT_SIGNOFF_DIR [file join $flow_root build signoff $c
 set netlist_file [setting FLAT_NETLIST [file join $build_dir 6_final.v]]
 set def_file [setting FLAT_DEF [file join $build_dir 6_final.def]]
 set report_file [setting FLAT_REPORT [file join $signoff_dir report.json]]
-set sdc_mode_file [file join $flow_root constraints ${design}_$mode.sdc]
+set sdc_mode_file [expr {$mode eq "func" ? $sdc_file : [file join $flow_root constraints ${design}_$mode.sdc]}]
 
 # Pick the corner's views and RC
 # Sign-off times the cells with the platform's Liberty and the memories with
