@@ -258,6 +258,11 @@ spare-table: $(LAYOUT)/spare_cells.rst
 $(LAYOUT)/spare_cells.rst: $(LAYOUT)/4_place.odb scripts/spare_table.py
 	python3 scripts/spare_table.py $(LAYOUT)/4_place.def --lef $(FLOW_LEFS) --out $@
 
+# The committed page against the placed layout in hand
+.PHONY: check-spare-table
+check-spare-table: $(LAYOUT)/spare_cells.rst
+	diff -q doc/spare_cells.rst $(LAYOUT)/spare_cells.rst
+
 # Constraints and taps on the placed layout
 early: $(LAYOUT)/4_place.odb
 	$(SIGNOFF) --early $(LAYOUT)/4_place.def
@@ -310,10 +315,12 @@ check-revision: check-function check-gating gds views check-floorplan early chec
 check-compact: route check-floorplan early check-compact-pins
 
 # The speed grade: its flow through detailed routing from its own synthesis,
-# the floorplan check and the early sign-off run on its placed layout. Its
-# bench runs in the whole sign-off run.
+# the floorplan check, the early sign-off run on its placed layout, the
+# spare cell page, each of its own modules against ECO 1's with the faults
+# that those benches must catch, and the bench's register run from random
+# power-up states. Its bench runs in the whole sign-off run.
 .PHONY: check-grade
-check-grade: route check-floorplan early
+check-grade: route check-floorplan early check-spare-table check-grade-units check-grade-units-faults check-grade-power-up
 
 # The released layouts rebuilt byte for byte: their DEF and GDS against the
 # hashes of release 1.1
