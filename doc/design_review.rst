@@ -248,3 +248,74 @@ The reviewer also found sound the east edge's 130 pins at about 11.5 µm
 pitch, the north pin window, the north-south routing supply against demand,
 the east roll-off room, and the memories' clock lead, without which the
 slowest two-port read keeps only about 0.2 ns.
+
+The 175 MHz speed grade
+=======================
+
+Before the grade's design work, one reviewer who was given the requirements
+and the plan's section on the speed grade recomputed its budgets against the
+released design and the kit's SRAM views. Rows G1 to G4 come from that
+review, and their fixes are in the specification's section "Speed grade".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The grade's expected 65 to 68% entry utilization fails the released
+       settings, which hold any revision other than the base to 63% within
+       one point. The final drop's three western zones entered at 67.5%, so
+       scaled to the grade they reach about 69 to 73% against the 71% zone
+       limit, and the spare cells add about 0.6 points.
+     - high
+     - The grade has its own settings file (``flow/settings_175.tcl``).
+       Utilization entering placement is its result in the fixed core
+       (64.9%), 63% stays the final drop's, the zones are sized from the
+       grade's netlist with the east zone giving room westward, and each
+       zone has its own ceiling.
+     - The floorplan check's overall and per-zone utilization on the grade
+       in CI (every zone 64.1% entering, 66.4 to 66.8% placed, run G1); the
+       released DEF and GDS against their hashes in CI.
+   * - G2
+     - The budget started from the final drop and missed ECO 1's worst
+       path: the register port's crossing into ``core_rdata[1]`` (+0.029 ns
+       at 6.25 ns), held to one ``clk`` period, becomes about -0.51 ns at
+       5.714 ns, and about -0.12 ns even laid out afresh.
+     - high
+     - The budget starts from ECO 1's figures. The crossing's and
+       ``rst_n``'s bounds are 5.714 ns, and the core's read path is split by
+       an access register, so that the decode and the read multiplexer each
+       have a period; the path into the access register is bounded to
+       4.714 ns. Accesses keep their cycles at the ports.
+     - Sign-off's setup on the crossing's paths in the grade's whole run
+       (G2); the locked bench's register-port runs on the grade's RTL and
+       netlists; ``make check-grade-units`` (the register file and bridge
+       against ECO 1's, cycle by cycle).
+   * - G3
+     - Spare scan flops with tied inputs fail the project's scan checks: the
+       chain script flags every scan flop without a clock from a port,
+       without ``scan_en``, or off the chains, and the floorplan check's
+       scan coverage wants every scan flop on the 16 chains.
+     - high
+     - The spare scan flops are clocked from the tree, take ``scan_en`` and
+       are stitched into the core chains with only their data input tied.
+     - The floorplan check's scan coverage and spare-cell items on the
+       grade's placed layout in CI; the chain trace and shift through all
+       16 chains on its routed netlist (``make scan-routed``, run G2).
+   * - G4
+     - The synthesized count is likely to pass about 150,000 cells: ECO 1
+       has 148,134, and the trial added 5% cells when the synthesis aim was
+       tightened by 12%, so the grade's 8.6% tighter aim gives about 153,500
+       before any new register.
+     - medium
+     - Synthesis keeps the released aim of 88% of the period, and the RTL
+       changes shorten the paths that failed; no unit needed a tighter aim.
+     - The first synthesis of ECO 1's RTL at 5.714 ns gave 151,206 cells
+       (run T1), and the grade's RTL 147,949 (run G1); the whole run's time
+       and largest process are in the run record.
+

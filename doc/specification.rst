@@ -1017,6 +1017,228 @@ tree the memories' lead of 0.3 to 0.5 ns. The derivative's outline, zones,
 room and pin spreading are in ``flow/settings_compact.tcl``, so that the
 released revisions' settings and layouts stay as released.
 
+Speed grade
+===========
+
+The speed grade is ECO 1's function at 175 MHz, for a faster part that drops
+into the final drop's place on the chip and into the scan converter's
+setting of the released part. It is the configuration
+``coypu_demod_rolloff_175``, built with ``make REVISION=rolloff_175``.
+The base, the final drop, ECO 1 and the compact derivative keep their own
+RTL, netlists, layouts and clocks; what this section states holds for the
+grade alone.
+
+Requirement
+-----------
+
+The grade keeps ECO 1's function, registers and ``ID`` (0x434F_4403), its
+latency of exactly 302 cycles and its 128 cycles per A-line, which at
+175 MHz is 1.367 M A-lines per second. Its bench is ECO 1's. ``clk`` runs at
+5.714 ns in ``func``. Every other target holds unchanged:
+
+- ``reg_clk`` at 25 ns, shift at 20 ns on every clock,
+- 190 ps setup and 50 ps hold uncertainty and 5% OCV,
+- the port budgets in nanoseconds (input 2.5 ns, output 3.1 ns, register
+  port 11 ns), since they are the neighbouring blocks' figures and do not
+  follow this block's clock,
+- Metal1 to Metal5 for signals and 2% static drop per rail,
+- the final drop's outline, pins and pin order of release 1.0,
+- DRC, LVS and the bench bars.
+
+The crossing bounds of the register port (the payload into the core and
+``rst_n``) are one ``clk`` period, 5.714 ns, for the reasons given in the
+constraints.
+
+Timing budget
+-------------
+
+Every path loses 0.536 ns against 160 MHz. The budget starts from ECO 1's
+figures, since the grade has ECO 1's function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Path, sign-off at the slow corner
+     - At 6.25 ns
+     - Less 0.536 ns
+     - Grade's fix
+   * - Register-port crossing into ``core_rdata[1]`` (ECO 1)
+     - +0.029
+     - -0.507
+     - read path split
+   * - The same into ``core_rdata[21]`` (ECO 1)
+     - +0.278
+     - -0.258
+     - read path split
+   * - Two-port memory read (final drop, lead 0.37 ns)
+     - +0.340
+     - -0.196
+     - memory lead
+   * - Calibration loop, stages 1 to 4 (trial placement, after the tree)
+     - +0.31, +0.51, +0.97, +1.12
+     - -0.23, -0.03, +0.43, +0.58
+     - work moved into stages 3 and 4
+
+Memory reads. The two-port memory's clock-to-output is up to 5.57 ns at the
+slow corner in the kit's Liberty view (5.46 ns for the single-port memory).
+With the 5% late derate that is 5.85 ns, and with the uncertainty, the
+capture flop's setup of about 0.3 ns and the short wire to the capture flop,
+6.2 ns or more, against a period of 5.714 ns. The memories' clock branch
+must therefore lead the flops' mean arrival by at least 0.5 ns plus the
+branch's own variation. The grade aims its lead at 0.85 ns at placement and
+accepts 0.7 to 0.9 ns routed. The memories' address, enable and write-data
+paths lose the same time, so each is checked at 5.714 ns less the lead, and
+any that failed would be registered again nearer the macro. The macros'
+datasheets give a clock-to-output but no minimum cycle time, and the Liberty
+views give none either, so the grade's memory timing rests on the Liberty
+view's clock-to-output and setup figures alone.
+
+Calibration loop. Four stages at 5.714 ns leave about 0.77 ns for the whole
+loop on the trial figures, about 0.19 ns a stage once balanced. The loop
+keeps exactly four registers and the model is unchanged, so work moves out
+of stages 1 and 2, which fail, into stages 3 and 4, which keep about 0.43 and
+0.58 ns.
+
+Register port. The core's read path from the held address through the decode
+and the read multiplexer into ``core_rdata`` fails by about 0.5 ns in ECO 1's
+layout and about 0.12 ns laid out afresh. It is split so that the decode and
+the multiplexer each close in one period, with the register-port timing of
+the *Coypu-DEMOD Interface* unchanged at the ports.
+
+Other logic. Multipliers outside the loop split their partial-product trees
+again between their two stages. A register may move within a unit, and one
+added in a unit is paid for by one removed in another, so the latency table
+above holds for the grade unit by unit.
+
+Grade's RTL
+-----------
+
+The grade keeps the released RTL and netlists as they are. Its changed
+modules are files of their own in ``rtl/grade_175/``, selected by its file
+list ``rtl/files_rolloff_175.f``, which names ECO 1's patched copy of every
+other module. Its ``reg_file`` carries ECO 1's change (the ``ID`` and the
+curve's reset values). Every unit keeps its cycles in the latency table
+above, so the grade's latency is 302 cycles unit by unit, and no register
+moved between units.
+
+Calibration loop. The loop keeps its four registers and the model's
+arithmetic, and only the work between them moves. The accumulator stage
+loads, together with ``acc_g`` and ``acc_p``, two copies of ``g`` and ``p``
+for every lane (``acc_g_lane``, ``acc_p_lane``), one for each of the lane's
+two sums, so a coefficient bit drives the partial-product selects of one sum
+in place of all four lanes. Before the loop the sample side recodes ``x_i``
+and ``x_q`` into one-hot radix-4 digits and registers, below ``x``, the +1 of
+every negative digit. Stage 1 then only selects each partial product from
+the copy or its complement (0 for a zero digit), with its sign bit inverted,
+and adds the thirteen rows of each sum and one constant for the inverted sign
+bits before the saturation. Stage 2 registers each lane's error products in
+four parts (``d_square_i``, ``d_square_q`` and the products of ``e_i`` with the
+low and high halves of ``e_q``), and stage 3 adds the sixteen parts of the
+four lanes into ``S_g`` and ``S_p``. The copies and the parts are registers of
+the existing stages, so a sample still changes the coefficient of the sample
+corrected four cycles later.
+
+Multipliers. The phase correction's complex multiply (``cmul16``) recodes each
+sample into radix-4 digits, so that the coefficient from the memories only
+passes the partial-product selects; its first stage reduces each part's
+partial products and the rounding constant to three rows, and its second
+stage adds them and saturates. The transform's complex multiplier
+(``fft_cmul``) recodes the data operands of its three products in its first
+stage, beside the sum of the real and imaginary parts, so that its product
+stage starts at the partial-product selects. The eight-point twiddle
+(``fft_twiddle8``) adds the 14 fraction bits of its three rounded
+combinations in its first stage and holds only their carries with the upper
+18 bits, so its second stage adds 20-bit words. The roll-off gain reduces its
+partial products and the rounding constant to two rows in its third stage,
+and its fourth adds them, rounds and saturates.
+
+Register read path. The core registers every access before it performs it.
+While no access is presented, the register file copies the bridge's payload
+into an access register on every ``clk`` cycle: the write flag, the write
+data, one select for each register (sixteen for ``ROLLOFF_CURVE``) and the
+coefficient that a read of ``CAL_G`` or ``CAL_P`` returns. The copy stops on
+the edge on which the synchronized request presents the access, and the
+register holds until the access is answered. That edge comes one ``clk``
+period after the first synchronizer stage can first see ``req_hold``, so the
+payload's bound of one period settles the access register, and the
+constraints bound the path into it to 4.714 ns to keep 1 ns whatever the
+phase of the two clocks. The read multiplexer is then an AND-OR of the
+registered selects, and it and every write have a whole ``clk`` period. The
+core side's read data follows the multiplexer until ``ack`` rises and holds
+from then on. A read of ``CAL_G`` or ``CAL_P`` returns the coefficient at the
+start of the access, which the ports cannot tell from the cycle after. The
+access is performed in the same cycle as in the other configurations, so the
+handshake, its bound of 10 ``reg_clk`` cycles (13 with a core reset) and the
+outcomes in "Resets during a register transfer" hold unchanged.
+
+Grade's layout
+--------------
+
+The grade starts from the final drop's floorplan: the same outline, macros,
+channels, pins and grid. Its settings are in ``flow/settings_175.tcl``, so the
+released settings and layouts stay as released. The spines stay where the
+final drop has them, and the zones are sized from the grade's own netlist, so
+the east zone gives room westward: its share of the placeable area falls from
+the final drop's 20.6% to 17.8%, and the west zone's rises from 13.2% to 17.0%.
+Utilization entering placement is the grade's result in the fixed core,
+64.9%, and each zone has its own ceiling in the floorplan check (68% entering
+and 70% placed for the lanes and exchange zones, 69% and 71% for the west
+and east zones).
+
+The clock tree changes only in the memories' branch. Their own tree takes the
+two largest buffers and a skew bound of 0.4 ns, and its placement aim is a
+lead of 0.85 ns. Placement times the memories with that lead, so that it
+neither chases the memory reads nor spends the memories' input time. The
+routed lead that the clock check accepts is 0.7 to 0.9 ns. Scan chain hops
+longer than 100 µm get a buffer beside the flop that drives them, so that the
+flop's functional loads do not wait on the hop's wire.
+
+Spare cells
+-----------
+
+The grade is the layout that a chip would take to tape-out, so it carries
+spare cells for metal-only changes. Sixty clusters on a grid of 12 columns
+by 5 rows are placed and fixed before the logic, each in two rows of
+70.08 × 7.56 µm, so that every placed cell is within 300 µm of a cluster's
+centre. A cluster holds 25 spare cells and 8 tie cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Cells
+     - Count in a cluster
+   * - ``sg13g2_sdfrbpq_1`` (scan flop)
+     - 4
+   * - ``sg13g2_nand2_1``, ``sg13g2_nand2_2``
+     - 2, 1
+   * - ``sg13g2_nor2_1``, ``sg13g2_nor2_2``
+     - 2, 1
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``
+     - 1 each
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
+     - 2, 1
+   * - ``sg13g2_o21ai_1``
+     - 2
+   * - ``sg13g2_inv_2``, ``sg13g2_inv_4``
+     - 2, 1
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+   * - ``sg13g2_mux2_1``
+     - 2
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 7, 1
+
+Every input is tied, with at most 8 loads on a tie cell, and every output is
+open. The spare scan flops are the exception: their clock pin is on ``clk``
+before the tree is built, their scan enable on ``scan_en``, and they are
+stitched into the core chains in place order with only their data input tied
+low and their reset tied inactive, so that the scan checks hold for every flop
+and a later change can use them without a new clock connection. The 1,980
+cells count in the grade's cells, area and power. The floorplan check checks
+the clusters, their ties, their flops on the chains and the reach.
+
 Power grid
 ==========
 

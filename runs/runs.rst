@@ -50,6 +50,10 @@ L6   2d8c984  compact, release, PASS          +0.415  0.00   +0.091  0     0 / 0
 L7   2d8c984  base, release, PASS             +0.460  0.00   +0.123  0     0 / 0      2.41  151k   release_1_2.rst
 L8   2d8c984  final drop, release, PASS       +0.340  0.00   +0.097  0     0 / 0      2.60  167k   release_1_2.rst
 L9   2d8c984  ECO 1, release, PASS            +0.029  0.00   +0.097  0     0 / 0      2.60  167k   release_1_2.rst
+T1   8f843fe  grade trial: ECO 1 RTL placed   -0.56   -167   n/a     n/a   n/a        2.47  151k   speed_grade.rst
+T2   552ea5b  grade trial: tree, routing      +0.146  0.00   +0.095  0     0          n/a   151k   speed_grade.rst
+G1   f1ecf25  grade: GDS, flow's extraction   +0.190  0.00   +0.061  0     0          2.51  148k   speed_grade.rst
+G2   f1ecf25  grade, SIGNOFF PASS             +0.121  0.00   +0.092  0     0 / 0      2.70  169k   speed_grade.rst
 ===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
 
 In the sign-off runs the DRC column gives router markers and then the kit
@@ -74,5 +78,10 @@ C0 is the compact derivative's first floorplan taken to GDS, with the flow's
 extraction, and C1 its first whole sign-off run on that layout; X6 ran the
 extra rules on its GDS. S7, F5, E3 and C2 are ``make signoff`` on a fresh
 clone of release 1.2, and L6 to L9 the release runs there (derivative,
-base, final drop, ECO 1). B4, a repeat of the base's bench checks on the final bench, is
+base, final drop, ECO 1). T1 and T2 are the speed grade's trial at 5.714 ns
+on ECO 1's RTL (T1's WNS is placed with ideal clocks, T2's after the tree and
+repair; their area is the cells entering placement and their cells the
+synthesized count), G1 the grade's own RTL taken to GDS (area and cells as
+entering placement and synthesized), and G2 its first whole sign-off run on
+G1's layout. B4, a repeat of the base's bench checks on the final bench, is
 described in ``final_drop.rst``.
