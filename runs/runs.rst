@@ -54,6 +54,7 @@ T1   8f843fe  grade trial: ECO 1 RTL placed   -0.56   -167   n/a     n/a   n/a  
 T2   552ea5b  grade trial: tree, routing      +0.146  0.00   +0.095  0     0          n/a   151k   speed_grade.rst
 G1   f1ecf25  grade: GDS, flow's extraction   +0.190  0.00   +0.061  0     0          2.51  148k   speed_grade.rst
 G2   f1ecf25  grade, SIGNOFF PASS             +0.121  0.00   +0.092  0     0 / 0      2.70  169k   speed_grade.rst
+X7   f31c826  grade, extra rules, done        n/a     n/a    n/a     n/a   n/a / 0    n/a   n/a    speed_grade.rst
 ===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
 
 In the sign-off runs the DRC column gives router markers and then the kit
@@ -82,6 +83,6 @@ base, final drop, ECO 1). T1 and T2 are the speed grade's trial at 5.714 ns
 on ECO 1's RTL (T1's WNS is placed with ideal clocks, T2's after the tree and
 repair; their area is the cells entering placement and their cells the
 synthesized count), G1 the grade's own RTL taken to GDS (area and cells as
-entering placement and synthesized), and G2 its first whole sign-off run on
-G1's layout. B4, a repeat of the base's bench checks on the final bench, is
+entering placement and synthesized), G2 its first whole sign-off run on
+G1's layout, and X7 the kit's extra DRC rules alone on G2's GDS. B4, a repeat of the base's bench checks on the final bench, is
 described in ``final_drop.rst``.

@@ -368,13 +368,32 @@ test ``make check-grade-power-up`` runs the bench's register run from random
 power-up states; the grade passes it from four seeds, and it catches the
 mutant from seed 2 (``ID read 0x00000000``).
 
+The kit's extra DRC rules, run X7
+---------------------------------
+
+Run X7 ran the drc check alone with the kit's extra rules on G2's GDS,
+outside CI and ``make signoff`` (``signoff run
+signoff/coypu_demod_rolloff_175_extra_rules.toml --only drc -j 4``, commit
+f31c826, the GDS unchanged since G2). It passed all 3 items in 1 h 29 min
+(5,354 s) with no marker that the command counts:
+
+::
+
+   PASS  drc          3 of 3 items passed, 5354 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Its wells report holds the same 516 NW.b1 items as the released layouts'
+runs X4 to X6: the phase memories stand back to back at the final drop's
+place, and the checked GDS keeps their n-well strips without taps in its
+black-box form of the memories (``runs/release_1_2.rst`` gives the
+diagnosis). Its other reports hold no item.
+
 What is open
 ------------
 
 - Release 1.3: a fresh clone's ``make signoff`` of all five configurations,
   ``make handoff`` with the grade's views, and the grade's release run.
-- The kit's extra DRC rules have not yet run on the grade's GDS
-  (``signoff/coypu_demod_rolloff_175_extra_rules.toml``).
 - The routed memory lead of 0.890 ns stands 0.010 ns under the top of its
   window. Aimed lower, the tree cost the memory reads more than that (see
   the flow changes above), so the aim stays.
