@@ -252,10 +252,10 @@ slowest two-port read keeps only about 0.2 ns.
 The 175 MHz speed grade
 =======================
 
-Before the grade's design work, one reviewer who was given the requirements
-and the plan's section on the speed grade recomputed its budgets against the
-released design and the kit's SRAM views. Rows G1 to G4 come from that
-review, and their fixes are in the specification's section "Speed grade".
+Before the grade's design work, a review recomputed its budgets from the
+requirements and the plan's section on the speed grade, against the released
+design and the kit's SRAM views. Rows G1 to G4 come from that review, and
+their fixes are in the specification's section "Speed grade".
 
 .. list-table::
    :header-rows: 1
@@ -292,8 +292,8 @@ review, and their fixes are in the specification's section "Speed grade".
        an access register, so that the decode and the read multiplexer each
        have a period; the path into the access register is bounded to
        4.714 ns. Accesses keep their cycles at the ports.
-     - Sign-off's setup on the crossing's paths in the grade's whole run
-       (G2); the locked bench's register-port runs on the grade's RTL and
+     - Sign-off's setup on the crossing's paths in the grade's whole runs
+       (G2, and G3 and L10 of release 1.3); the locked bench's register-port runs on the grade's RTL and
        netlists; ``make check-grade-units`` (the register file and bridge
        against ECO 1's, cycle by cycle).
    * - G3
@@ -306,7 +306,8 @@ review, and their fixes are in the specification's section "Speed grade".
        are stitched into the core chains with only their data input tied.
      - The floorplan check's scan coverage and spare-cell items on the
        grade's placed layout in CI; the chain trace and shift through all
-       16 chains on its routed netlist (``make scan-routed``, run G2).
+       16 chains on its routed netlist (``make scan-routed``, on the layout
+       of run G2, again in release 1.3).
    * - G4
      - The synthesized count is likely to pass about 150,000 cells: ECO 1
        has 148,134, and the trial added 5% cells when the synthesis aim was

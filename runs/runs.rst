@@ -55,6 +55,12 @@ T2   552ea5b  grade trial: tree, routing      +0.146  0.00   +0.095  0     0    
 G1   f1ecf25  grade: GDS, flow's extraction   +0.190  0.00   +0.061  0     0          2.51  148k   speed_grade.rst
 G2   f1ecf25  grade, SIGNOFF PASS             +0.121  0.00   +0.092  0     0 / 0      2.70  169k   speed_grade.rst
 X7   f31c826  grade, extra rules, done        n/a     n/a    n/a     n/a   n/a / 0    n/a   n/a    speed_grade.rst
+S8   7a17863  whole sign-off, SIGNOFF PASS    +0.460  0.00   +0.123  0     0 / 0      2.41  151k   release_1_3.rst
+F6   7a17863  final drop, SIGNOFF PASS        +0.340  0.00   +0.097  0     0 / 0      2.60  167k   release_1_3.rst
+E4   7a17863  ECO 1, SIGNOFF PASS             +0.029  0.00   +0.097  0     0 / 0      2.60  167k   release_1_3.rst
+C3   7a17863  compact, SIGNOFF PASS           +0.415  0.00   +0.091  0     0 / 0      2.56  165k   release_1_3.rst
+G3   7a17863  grade, SIGNOFF PASS             +0.121  0.00   +0.092  0     0 / 0      2.70  169k   release_1_3.rst
+L10  7a17863  grade, release, PASS            +0.121  0.00   +0.092  0     0 / 0      2.70  169k   release_1_3.rst
 ===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
 
 In the sign-off runs the DRC column gives router markers and then the kit
@@ -84,5 +90,7 @@ on ECO 1's RTL (T1's WNS is placed with ideal clocks, T2's after the tree and
 repair; their area is the cells entering placement and their cells the
 synthesized count), G1 the grade's own RTL taken to GDS (area and cells as
 entering placement and synthesized), G2 its first whole sign-off run on
-G1's layout, and X7 the kit's extra DRC rules alone on G2's GDS. B4, a repeat of the base's bench checks on the final bench, is
+G1's layout, and X7 the kit's extra DRC rules alone on G2's GDS. S8, F6, E4, C3 and G3
+are ``make signoff`` on a fresh clone of release 1.3, and L10 the grade's
+release run there. B4, a repeat of the base's bench checks on the final bench, is
 described in ``final_drop.rst``.

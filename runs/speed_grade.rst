@@ -392,8 +392,12 @@ diagnosis). Its other reports hold no item.
 What is open
 ------------
 
-- Release 1.3: a fresh clone's ``make signoff`` of all five configurations,
-  ``make handoff`` with the grade's views, and the grade's release run.
+- Nothing of release 1.3 is open: ``release_1_3.rst`` records the fresh
+  clone's ``make signoff`` of all five configurations (the grade's G3 gave
+  G2's figures), ``make handoff`` with the grade's views, and its release
+  run L10.
+- Of sign-off's RTL-to-layout compare points, 1,571 of 63,132 rest on random
+  cycles rather than a proof (G3); ``release_1_3.rst`` lists where.
 - The routed memory lead of 0.890 ns stands 0.010 ns under the top of its
   window. Aimed lower, the tree cost the memory reads more than that (see
   the flow changes above), so the aim stays.
