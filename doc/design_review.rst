@@ -182,9 +182,9 @@ close at about +0.3 ns only with the early SRAM clock branch and at about
 The compact derivative
 ======================
 
-Before the derivative's layout, one reviewer who was given the requirements
-and the plan's section on the compact derivative worked its budgets against
-the released design. Rows C1 to C4 come from that review, and their fixes are
+Before the derivative's layout, a review worked its budgets from the
+requirements and the plan's section on the compact derivative, against the
+released design. Rows C1 to C4 come from that review, and their fixes are
 in the specification's section on the compact derivative.
 
 .. list-table::
@@ -244,7 +244,7 @@ in the specification's section on the compact derivative.
      - ``make check-release-hashes`` in CI and in the release run, which
        compares the released DEF and GDS with release 1.1's hashes.
 
-The reviewer also found sound the east edge's 130 pins at about 11.5 µm
+The review also found sound the east edge's 130 pins at about 11.5 µm
 pitch, the north pin window, the north-south routing supply against demand,
 the east roll-off room, and the memories' clock lead, without which the
 slowest two-port read keeps only about 0.2 ns.
