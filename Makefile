@@ -5,13 +5,14 @@ DESIGN    := coypu_demod
 # Revision: base, rolloff for the final drop, rolloff_eco1 for the final
 # drop after ECO 1, rolloff_compact for ECO 1's netlist laid out afresh in
 # the compact derivative's smaller die, or rolloff_175 for the 175 MHz speed
-# grade of ECO 1's function in the final drop's outline. Each has its own
+# grade of ECO 1's function in the final drop's outline, or rolloff_175_eco2
+# for the speed grade after ECO 2, a metal-only change. Each has its own
 # sign-off configuration, bench description and build folder.
 REVISION  ?= base
 CONFIG    := $(if $(filter base,$(REVISION)),$(DESIGN),$(DESIGN)_$(REVISION))
 DESIGN_JSON := $(if $(filter base,$(REVISION)),design.json,design_$(REVISION).json)
 ECO_CONFIG := $(DESIGN)_rolloff_eco1
-ifneq ($(filter rolloff_eco1 rolloff_compact rolloff_175,$(REVISION)),)
+ifneq ($(filter rolloff_eco1 rolloff_compact rolloff_175 rolloff_175_eco2,$(REVISION)),)
 # ECO 1 patches a copy of the final drop's sources (rtl, tb, model and
 # tests/cases) under its build folder. The compact derivative takes the same
 # patched copy and ECO 1's synthesis. The speed grade takes the patched
@@ -40,13 +41,25 @@ else ifeq ($(REVISION),rolloff_175)
 ECO       :=
 RTL_LIST  := rtl/files_rolloff_175.f
 export FLOW_REVISION := rolloff_175
+else ifeq ($(REVISION),rolloff_175_eco2)
+# ECO 2 patches a copy of the speed grade's sources, and changes the grade's
+# routed database of release 1.3 in metal alone
+ECO       :=
+ECO2      := 1
+ECO2_SRC  := build/$(DESIGN)_rolloff_175_eco2/src
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+ECO2_LIST := $(ECO2_SRC)/files_rolloff_175_eco2.f
+RTL_DIR   := $(ECO2_SRC)/rtl
+RTL_LIST  := $(ECO2_LIST)
+XCHECK_BENCH := $(ECO2_SRC)/tests/xcheck/xcheck_tb.sv
+export FLOW_REVISION := rolloff_175
 else
 ECO       :=
 RTL_DIR   := rtl
 RTL_LIST  := rtl/files_$(REVISION).f
 export FLOW_REVISION := $(REVISION)
 endif
-FUNC_SDC  := constraints/$(DESIGN)$(if $(filter rolloff_175,$(REVISION)),_rolloff_175)_func.sdc
+FUNC_SDC  := constraints/$(DESIGN)$(if $(filter rolloff_175 rolloff_175_eco2,$(REVISION)),_rolloff_175)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 THREADS   := 8
 
@@ -107,13 +120,46 @@ $(ECO_LIST): $(ECO_PATCHES) $(ECO_SOURCES)
 	rsync -rc --delete --exclude '__pycache__' $(ECO_SRC).new/ $(ECO_SRC)/
 	rm -rf $(ECO_SRC).new
 
+ifeq ($(ECO2),)
 $(XCHECK_BENCH): $(ECO_LIST)
 	test -f $@
+endif
 
 # The speed grade's list names patched files of the copy
 ifeq ($(REVISION),rolloff_175)
 $(filter $(ECO_SRC)/%,$(RTL_FILES)): $(ECO_LIST)
 	test -f $@
+endif
+
+# The patched copy of ECO 2: ECO 1's copy with the speed grade's own
+# modules in place, then each patch of eco/eco2 in turn. Its file list names
+# the copy's RTL in the grade's order.
+ifneq ($(ECO2),)
+ECO2_SOURCES := rtl/files_rolloff_175.f $(wildcard rtl/grade_175/*.sv)
+$(ECO2_LIST): $(ECO_LIST) $(ECO2_PATCHES) $(ECO2_SOURCES)
+	test -n "$(ECO2_PATCHES)"
+	rm -rf $(ECO2_SRC).new
+	mkdir -p $(ECO2_SRC).new $(ECO2_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO2_SRC).new/
+	cp rtl/grade_175/*.sv $(ECO2_SRC).new/rtl/
+	for patch in $(ECO2_PATCHES); do \
+	  echo "eco2: applying $$patch"; \
+	  patch -s -p1 --no-backup-if-mismatch -d $(ECO2_SRC).new < $$patch; \
+	done
+	sed -e 's/#.*//' -e '/^ *$$/d' -e 's|^.*/|$(ECO2_SRC)/rtl/|' rtl/files_rolloff_175.f > $(ECO2_SRC).new/$(notdir $@)
+	rsync -rc --delete --exclude '__pycache__' $(ECO2_SRC).new/ $(ECO2_SRC)/
+	rm -rf $(ECO2_SRC).new
+
+$(XCHECK_BENCH) $(filter $(ECO2_SRC)/%,$(RTL_FILES)): $(ECO2_LIST)
+	test -f $@
+
+.PHONY: eco2-source check-eco2-model
+eco2-source: $(ECO2_LIST)
+
+# The patched model against the patched test data
+check-eco2-model: $(ECO2_LIST)
+	cd $(ECO2_SRC) && python3 model/test_model.py
+	cd $(ECO2_SRC) && python3 model/gen_cases.py --check
 endif
 
 # The patched model against the patched test data
@@ -157,7 +203,7 @@ CTS_COMMON  := $(FLOW_COMMON) flow/corners.tcl
 
 .PHONY: floorplan place cts route finish gds picture views check-floorplan early
 
-ifeq ($(ECO),)
+ifeq ($(ECO)$(ECO2),)
 $(LAYOUT)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(FUNC_SDC)
 	mkdir -p $(LAYOUT)/logs
 	$(PNR) -log $(LAYOUT)/logs/1_floorplan.log flow/floorplan.tcl
@@ -180,6 +226,33 @@ $(LAYOUT)/5_2_route.odb: flow/route.tcl $(CTS_COMMON) $(LAYOUT)/4_cts.odb
 
 $(LAYOUT)/5_3_fill.odb: flow/fill.tcl $(CTS_COMMON) $(LAYOUT)/5_2_route.odb
 	$(PNR) -log $(LAYOUT)/logs/5_3_fill.log flow/fill.tcl
+else ifneq ($(ECO2),)
+# ECO 2 takes the speed grade's routed database of release 1.3 ('make
+# REVISION=rolloff_175 gds' builds it), joins spare cells by the committed
+# connections, routes those nets alone in Metal1 to Metal3 with every other
+# net held, splices the routes into the patched DEF and finishes. No stage
+# repairs, places or fills, so the cells stay as they were.
+ECO2_START := build/$(DESIGN)_rolloff_175
+ECO2_SPARES := eco/eco2/spares.txt
+ECO2_CONNECTIONS := eco/eco2/connections.tcl
+export FLOW_BUILD_DIR := $(CURDIR)/$(BUILD)
+
+$(LAYOUT)/5_3_eco2_edit.def: flow/eco2.tcl flow/eco2_common.tcl $(CTS_COMMON) $(ECO2_SPARES) $(ECO2_CONNECTIONS) \
+                             $(ECO2_START)/6_final.odb
+	mkdir -p $(LAYOUT)/logs
+	ECO2_START_ODB=$(ECO2_START)/6_final.odb ECO2_SPARES=$(ECO2_SPARES) ECO2_CONNECTIONS=$(ECO2_CONNECTIONS) \
+	  $(PNR) -log $(LAYOUT)/logs/5_3_eco2_edit.log flow/eco2.tcl
+
+$(LAYOUT)/5_3_eco2_route.def: flow/eco2_route.tcl $(FLOW_COMMON) $(LAYOUT)/5_3_eco2_edit.def
+	$(PNR) -log $(LAYOUT)/logs/5_3_eco2_route.log flow/eco2_route.tcl
+
+$(LAYOUT)/5_3_eco2.def: scripts/splice_def.py $(LAYOUT)/5_3_eco2_route.def $(ECO2_START)/6_final.def
+	python3 scripts/splice_def.py --start $(ECO2_START)/6_final.def --edit $(LAYOUT)/5_3_eco2_edit.def \
+	  --route $(LAYOUT)/5_3_eco2_route.def --nets $(LAYOUT)/eco2/nets.txt --out $@ \
+	  2>&1 | tee $(LAYOUT)/logs/5_3_eco2_splice.log
+
+$(LAYOUT)/6_final.def: flow/eco2_finish.tcl flow/eco2_common.tcl $(CTS_COMMON) $(LAYOUT)/5_3_eco2.def
+	$(PNR) -log $(LAYOUT)/logs/6_final.log flow/eco2_finish.tcl
 else
 # ECO 1 takes the final drop's routed database of release 1.0 ('make
 # REVISION=rolloff gds' builds it) to a routed and filled database of its own,
@@ -199,11 +272,13 @@ $(LAYOUT)/5_3_fill.odb: flow/eco1.tcl $(CTS_COMMON) $(ECO_CHANGES) $(ECO_START)/
 	  $(PNR) -log $(LAYOUT)/logs/5_3_eco1.log flow/eco1.tcl
 endif
 
+ifeq ($(ECO2),)
 $(LAYOUT)/5_4_eco.odb: flow/eco.tcl $(CTS_COMMON) $(LAYOUT)/5_3_fill.odb
 	$(PNR) -log $(LAYOUT)/logs/5_4_eco.log flow/eco.tcl
 
 $(LAYOUT)/6_final.def: flow/finish.tcl $(CTS_COMMON) $(LAYOUT)/5_4_eco.odb
 	$(PNR) -log $(LAYOUT)/logs/6_final.log flow/finish.tcl
+endif
 
 $(LAYOUT)/6_final.gds: scripts/merge_gds.py $(LAYOUT)/6_final.def
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(LAYOUT)/6_final.def \
@@ -238,11 +313,15 @@ cts: $(LAYOUT)/4_cts.odb
 route: $(LAYOUT)/5_2_route.odb
 finish: $(LAYOUT)/6_final.def
 gds: $(LAYOUT)/6_final.gds
-picture: $(if $(ECO),,$(LAYOUT)/4_place.png) $(LAYOUT)/6_final.png
+picture: $(if $(ECO)$(ECO2),,$(LAYOUT)/4_place.png) $(LAYOUT)/6_final.png
 
-# Floorplan and scan targets, entering placement and placed. ECO 1 keeps
-# the final drop's floorplan and placement, so its routed layout is checked.
-ifeq ($(ECO),)
+# Floorplan and scan targets, entering placement and placed. ECO 1 and
+# ECO 2 keep the placement that they start from, so their routed layouts are
+# checked, ECO 2's with its used spares excused from the spare ties.
+ifneq ($(ECO2),)
+check-floorplan: $(LAYOUT)/6_final.def $(ECO2_SPARES)
+	CHECK_DEF=$(LAYOUT)/6_final.def CHECK_USED_SPARES=$(ECO2_SPARES) $(OPENROAD) scripts/check_floorplan.tcl
+else ifeq ($(ECO),)
 check-floorplan: $(LAYOUT)/4_place.odb
 	CHECK_DEF=$(LAYOUT)/3_pdn.def $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_DEF=$(LAYOUT)/4_place.def $(OPENROAD) scripts/check_floorplan.tcl
@@ -333,7 +412,7 @@ check-release-hashes:
 # 1.0, then the ECO stage on the final drop's layout through the GDS
 .PHONY: check-eco check-eco-function check-eco-layout
 check-eco: check-eco-function check-eco-layout
-check-eco-function: check-eco-model check-function check-eco-sees-change
+check-eco-function: check-eco-model check-function check-eco-sees-change check-survivor-109
 check-eco-layout: gds check-floorplan check-eco-chains check-layout equivalence-routed
 
 # Pin order page of the integration notes, from the committed pin order on

@@ -641,6 +641,30 @@ if {$stitched == 0 && !$placed} {
     "reaches $enables of $total scan enables, widest net $widest loads (limit $scan_enable_fanout_max)"
 }
 
+# Loads of a scan output that are neither a scan input, a scan port nor a
+# buffer that leads to those alone
+proc chain_only_loads {net} {
+  set others {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      continue
+    }
+    if {[matches_any [[$inst getMaster] getName] {sg13g2_buf_* sg13g2_dlygate*}]} {
+      set out [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+      if {$out ne {} && [$out getNet] ne "NULL"} {
+        lappend others {*}[chain_only_loads [$out getNet]]
+        continue
+      }
+    }
+    lappend others "[plain_name [$inst getName]]/[[$load getMTerm] getName]"
+  }
+  return $others
+}
+
 # Check the spare cells: the clusters, their ties and open outputs, their
 # flops on the core chains, and their reach over the placed cells
 if {[info exists spare_grid] && !$placed && [llength $spares] == 0} {
@@ -653,6 +677,20 @@ if {[info exists spare_grid] && !$placed && [llength $spares] == 0} {
   set driving {}
   set spare_flops {}
   set tie_nets {}
+
+  # Read the spares that a metal-only change lists as used
+  set used_spares {}
+  if {[info exists ::env(CHECK_USED_SPARES)]} {
+    set handle [open $::env(CHECK_USED_SPARES)]
+    foreach line [split [read $handle] \n] {
+      set line [string trim $line]
+      if {$line ne {} && ![string match "#*" $line]} {
+        dict set used_spares $line 0
+      }
+    }
+    close $handle
+  }
+  set unused_listed {}
   foreach inst $spares {
     if {![regexp "^$spare_prefix\\d+" [$inst getName] cluster]} {
       lappend loose "[$inst getName] in no cluster"
@@ -683,21 +721,52 @@ if {[info exists spare_grid] && !$placed && [llength $spares] == 0} {
     if {[$inst findITerm SCD] ne "NULL"} {
       lappend spare_flops $inst
     }
+    set inst_loose {}
+    set inst_driving {}
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       if {[$iterm isOutputSignal]} {
-        if {$pin ne "Q" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-          lappend driving "[plain_name [$inst getName]]/$pin"
+        if {$net eq "NULL"} {
+          continue
+        }
+
+        # A flop's output may feed the chain alone, through buffers too
+        set loads 0
+        if {$pin eq "Q"} {
+          set loads [llength [chain_only_loads $net]]
+        } else {
+          foreach load [$net getITerms] {
+            if {$load ne $iterm} {
+              incr loads
+            }
+          }
+          incr loads [llength [$net getBTerms]]
+        }
+        if {$loads > 0} {
+          lappend inst_driving "[plain_name [$inst getName]]/$pin"
         }
       } elseif {[$iterm isInputSignal] && $pin ni {CLK SCE SCD}} {
         set source [expr {$net eq "NULL" ? {} : [driver_of $net]}]
         if {$source eq {} || ![matches_any [[$source getMaster] getName] $tie_cells]} {
-          lappend loose "[plain_name [$inst getName]]/$pin untied"
+          lappend inst_loose "[plain_name [$inst getName]]/$pin untied"
         }
       }
     }
+
+    # A listed spare must be in use, and is excused from the ties
+    set name [plain_name [$inst getName]]
+    if {[dict exists $used_spares $name]} {
+      dict set used_spares $name 1
+      if {[llength $inst_loose] == 0 && [llength $inst_driving] == 0} {
+        lappend unused_listed $name
+      }
+    } else {
+      lappend loose {*}$inst_loose
+      lappend driving {*}$inst_driving
+    }
   }
+  set unknown_listed [dict keys [dict filter $used_spares value 0]]
   set widest_tie 0
   foreach net $tie_nets {
     set widest_tie [expr {max($widest_tie, [llength [$net getITerms]] - 1)}]
@@ -715,6 +784,14 @@ if {[info exists spare_grid] && !$placed && [llength $spares] == 0} {
       [llength $loose] [llength $driving] $widest_tie $spare_tie_fanout]
   foreach line [lrange [concat $loose $driving] 0 9] {
     puts "check_floorplan:   $line"
+  }
+  if {[info exists ::env(CHECK_USED_SPARES)]} {
+    verdict "used spares" [expr {[dict size $used_spares] > 0 && [llength $unused_listed] == 0 && [llength $unknown_listed] == 0}] \
+      [format "%d listed in %s, %d of them not in use, %d not spare cells" [dict size $used_spares] \
+        $::env(CHECK_USED_SPARES) [llength $unused_listed] [llength $unknown_listed]]
+    foreach name [lrange [concat $unused_listed $unknown_listed] 0 9] {
+      puts "check_floorplan:   $name"
+    }
   }
 
   # Count the spare flops clocked by clk and on a core chain
