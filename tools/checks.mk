@@ -364,3 +364,148 @@ check-grade-power-up: $(RTL_LIST) $(RTL_FILES) $(DESIGN_JSON) $(GRADE_POWER_UP_M
 	  echo "CHECK-GRADE-POWER-UP FAIL"; \
 	  exit 1; \
 	fi
+
+# Transform lanes in step, on the RTL and on a mutant
+# Sign-off's survivor 109 of ECO 1 and the compact derivative (108 of the
+# base) holds lane 1's sixth phase counter active through the gaps between
+# A-lines. Its extra counts reach no port, so the bench passes, but the lane
+# leaves the step of lane 0, which alone times the exchange. The bench runs
+# unchanged under a top that compares every lane's phase counters with lane
+# 0's in every core cycle and checks that an idle counter is parked at zero.
+# The mutant counts as caught only when the first failure names the counter
+# of its patch, so a build error or a crash is never taken for a catch.
+SURVIVOR_109_DIR        ?= $(BUILD)/survivor_109
+SURVIVOR_109_TOP        := lane_step_tb
+SURVIVOR_109_FILES      := tests/survivor_109/lane_step_pkg.sv tests/survivor_109/phase_counter_monitor.sv \
+                           tests/survivor_109/lane_step_tb.sv
+SURVIVOR_109_RUNS       := test=gaps,part=1 test=gaps,part=2 test=holes test=resets
+SURVIVOR_109_MUTANT_RUN := test=gaps,part=1
+SURVIVOR_109_MUTANTS    := $(sort $(wildcard tests/survivor_109/mutants/*.patch))
+SURVIVOR_109_BENCH       = $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["files"])')
+SURVIVOR_109_OPTIONS     = $(shell python3 -c 'import json, shlex; b = json.load(open("$(DESIGN_JSON)"))["bench"]; \
+                           print(*[shlex.quote("-I" + i) for i in b["inc"]], *[shlex.quote("-D" + d) for d in b["defines"]])')
+SURVIVOR_109_SIMULATE    = $(SIMULATE) --build-threads 4 $(1) $(SURVIVOR_109_BENCH) $(SURVIVOR_109_FILES) -I. \
+                           $(SURVIVOR_109_OPTIONS) --top $(SURVIVOR_109_TOP) $(2)
+
+.PHONY: check-survivor-109
+
+check-survivor-109: $(RTL_LIST) $(RTL_FILES) $(DESIGN_JSON) $(SURVIVOR_109_FILES) $(SURVIVOR_109_MUTANTS)
+	rm -rf $(SURVIVOR_109_DIR)
+	mkdir -p $(SURVIVOR_109_DIR)
+	@failed=0; \
+	test -n "$(SURVIVOR_109_BENCH)" || { echo "check-survivor-109: $(DESIGN_JSON) lists no bench files"; failed=1; }; \
+	test -n "$(SURVIVOR_109_MUTANTS)" || { echo "check-survivor-109: no mutant patches"; failed=1; }; \
+	for run in $(SURVIVOR_109_RUNS); do \
+	  log=$(SURVIVOR_109_DIR)/clean_$$run.log; \
+	  plusargs="+$${run//,/ +}"; \
+	  echo "check-survivor-109: clean RTL, $$plusargs"; \
+	  $(call SURVIVOR_109_SIMULATE,$(RTL_FILES),$$plusargs) > $$log 2>&1 || true; \
+	  if grep -q '^BENCH PASS' $$log && grep -q '^LANE STEP PASS' $$log && ! grep -q '^LANE STEP FAIL' $$log; then \
+	    grep '^LANE STEP PASS' $$log; \
+	  else \
+	    grep -E '^(ERROR|BENCH FAIL|LANE STEP FAIL)' $$log | head -5; \
+	    echo "check-survivor-109: clean RTL failed $$plusargs, see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	run=$(SURVIVOR_109_MUTANT_RUN); \
+	plusargs="+$${run//,/ +}"; \
+	for patch in $(SURVIVOR_109_MUTANTS); do \
+	  name=$$(basename $$patch .patch); \
+	  copy=$(SURVIVOR_109_DIR)/$$name; \
+	  log=$$copy/$$run.log; \
+	  counter=$$(sed -n 's/^Counter: //p' $$patch); \
+	  echo "check-survivor-109: $$name, $$plusargs, expecting $$counter"; \
+	  mkdir -p $$copy; \
+	  cp -r $(RTL_DIR) $$copy/rtl; \
+	  if [ -z "$$counter" ] || ! patch -s -p1 -d $$copy < $$patch; then \
+	    echo "check-survivor-109: $$patch names no counter or does not apply"; \
+	    failed=1; \
+	    continue; \
+	  fi; \
+	  rtl=$$(sed -e 's/#.*//' -e "s|^$(RTL_DIR)/|$$copy/rtl/|" $(RTL_LIST)); \
+	  $(call SURVIVOR_109_SIMULATE,$$rtl,$$plusargs) > $$log 2>&1 || true; \
+	  caught=$$(grep -m 1 '^LANE STEP FAIL at ' $$log || true); \
+	  if [ -n "$$caught" ]; then echo "$$caught"; fi; \
+	  if ! grep -qF ": $$counter " <<< "$$caught"; then \
+	    echo "check-survivor-109: $$name not caught at $$counter first, see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then \
+	  echo "CHECK-SURVIVOR-109 PASS: $(words $(SURVIVOR_109_RUNS)) clean runs, $(words $(SURVIVOR_109_MUTANTS)) mutants caught"; \
+	else \
+	  echo "CHECK-SURVIVOR-109 FAIL"; \
+	  exit 1; \
+	fi
+
+# ECO 2 of the speed grade: its test of ERROR.START_DISABLED
+# The test passes only on its own pass line with the simulator's exit 0. On
+# the grade's RTL of release 1.3 it must fail on the old ID, on both starts
+# while disabled that leave ERROR at 0, and on starts of the enabling write's
+# sweep that are neither accepted nor flagged, so a build error or a crash
+# never passes there. The routed netlist defaults to the one written from the
+# final DEF.
+ECO2_TEST_DIR      ?= $(BUILD)/eco2_test
+ECO2_TEST          := tests/eco2/start_disabled_tb.sv
+ECO2_RELEASE_LIST  ?= rtl/files_rolloff_175.f
+ECO2_ROUTED        ?= $(SCAN_DIR)/$(DESIGN)_$(ROUTED_STAGE).v
+ECO2_TEST_SIMULATE  = $(SIMULATE) --build-threads 4 $(1) $(ECO2_TEST) --top start_disabled_tb
+
+# Run the test on $(1) into log $(2) and judge its pass
+define ECO2_TEST_RUN
+	mkdir -p $(ECO2_TEST_DIR)
+	@echo "$@: the test on $(3)"
+	@status=0; \
+	$(call ECO2_TEST_SIMULATE,$(1)) > $(2) 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2) | cut -d: -f1)" = "ECO2 TEST PASS" ] && ! grep -q '^ERROR' $(2); then \
+	  tail -n 1 $(2); \
+	else \
+	  grep -E '^(ERROR|ECO2 TEST FAIL)|error' $(2) | head -5 || true; \
+	  echo "$@: the test did not pass on $(3) (exit $$status), see $(2)"; \
+	  exit 1; \
+	fi
+endef
+
+.PHONY: check-eco2-test check-eco2-sees-change check-eco2-test-routed
+
+check-eco2-test: $(RTL_LIST) $(RTL_FILES) $(ECO2_TEST)
+	@test -n "$(ECO2)" || { echo "check-eco2-test: run it with REVISION=rolloff_175_eco2"; exit 1; }
+	$(call ECO2_TEST_RUN,$(RTL_FILES),$(ECO2_TEST_DIR)/rtl.log,the RTL of $(RTL_LIST))
+
+check-eco2-test-routed: $(ECO2_ROUTED) $(ECO2_TEST)
+	@test -n "$(ECO2)" || { echo "check-eco2-test-routed: run it with REVISION=rolloff_175_eco2"; exit 1; }
+	$(call ECO2_TEST_RUN,$(ECO2_ROUTED),$(ECO2_TEST_DIR)/routed.log,$(ECO2_ROUTED))
+
+check-eco2-sees-change: $(RTL_LIST) $(RTL_FILES) $(ECO2_TEST) $(ECO_LIST) $(ECO2_RELEASE_LIST)
+	@test -n "$(ECO2)" || { echo "check-eco2-sees-change: run it with REVISION=rolloff_175_eco2"; exit 1; }
+	rm -rf $(ECO2_TEST_DIR)/sees_change
+	mkdir -p $(ECO2_TEST_DIR)/sees_change
+	@echo "check-eco2-sees-change: the test on the RTL of $(RTL_LIST)"
+	$(call ECO2_TEST_SIMULATE,$(RTL_FILES)) > $(ECO2_TEST_DIR)/sees_change/patched.log 2>&1 || true
+	@echo "check-eco2-sees-change: the test on the RTL of $(ECO2_RELEASE_LIST)"
+	$(call ECO2_TEST_SIMULATE,$(shell sed -e 's/#.*//' $(ECO2_RELEASE_LIST))) > $(ECO2_TEST_DIR)/sees_change/release.log 2>&1 || true
+	@failed=0; \
+	log=$(ECO2_TEST_DIR)/sees_change/patched.log; \
+	if [ "$$(tail -n 1 $$log | cut -d: -f1)" = "ECO2 TEST PASS" ] && ! grep -q '^ERROR' $$log; then \
+	  echo "check-eco2-sees-change: patched RTL: $$(tail -n 1 $$log)"; \
+	else \
+	  grep -E '^(ERROR|ECO2 TEST FAIL)|error' $$log | head -5 || true; \
+	  echo "check-eco2-sees-change: the patched RTL did not pass, see $$log"; \
+	  failed=1; \
+	fi; \
+	log=$(ECO2_TEST_DIR)/sees_change/release.log; \
+	ids=$$(grep -cE '^ERROR at .*: ID read 0x434f4403, expected 0x434f4407$$' $$log || true); \
+	unset=$$(grep -cE '^ERROR at .*: ERROR after a start while disabled, in_valid [01] read 0x00000000, expected 0x00000010$$' $$log || true); \
+	lost=$$(grep -cE '^ERROR at .*: enabling write, start at offset [0-9]+: neither accepted nor flagged$$' $$log || true); \
+	echo "check-eco2-sees-change: release RTL: $$ids ID mismatches, $$unset starts while disabled left unflagged, $$lost starts of the enabling write lost"; \
+	if [ "$$ids" != 1 ] || [ "$$unset" != 2 ] || [ "$$lost" -lt 1 ] || ! grep -q '^ECO2 TEST FAIL: ' $$log; then \
+	  echo "check-eco2-sees-change: the release RTL did not fail on the ID and START_DISABLED, see $$log"; \
+	  failed=1; \
+	fi; \
+	if [ $$failed -eq 0 ]; then \
+	  echo "CHECK-ECO2-SEES-CHANGE PASS"; \
+	else \
+	  echo "CHECK-ECO2-SEES-CHANGE FAIL"; \
+	  exit 1; \
+	fi
