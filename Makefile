@@ -63,6 +63,10 @@ FUNC_SDC  := constraints/$(DESIGN)$(if $(filter rolloff_175 rolloff_175_eco2,$(R
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 THREADS   := 8
 
+# Spare cells that ECO 2 uses, which the spare cell page marks, so that no
+# later change takes them
+SPARES_USED := eco/eco2/spares.txt
+
 # Kit views at the slow corner
 PDK_ROOT  ?= /opt/pdk
 export PDK_ROOT
@@ -233,7 +237,7 @@ else ifneq ($(ECO2),)
 # net held, splices the routes into the patched DEF and finishes. No stage
 # repairs, places or fills, so the cells stay as they were.
 ECO2_START := build/$(DESIGN)_rolloff_175
-ECO2_SPARES := eco/eco2/spares.txt
+ECO2_SPARES := $(SPARES_USED)
 ECO2_CONNECTIONS := eco/eco2/connections.tcl
 export FLOW_BUILD_DIR := $(CURDIR)/$(BUILD)
 
@@ -248,11 +252,11 @@ $(LAYOUT)/5_3_eco2_route.def: flow/eco2_route.tcl $(FLOW_COMMON) $(LAYOUT)/5_3_e
 
 $(LAYOUT)/5_3_eco2.def: scripts/splice_def.py $(LAYOUT)/5_3_eco2_route.def $(ECO2_START)/6_final.def
 	python3 scripts/splice_def.py --start $(ECO2_START)/6_final.def --edit $(LAYOUT)/5_3_eco2_edit.def \
-	  --route $(LAYOUT)/5_3_eco2_route.def --nets $(LAYOUT)/eco2/nets.txt --out $@ \
+	  --route $(LAYOUT)/5_3_eco2_route.def --nets $(LAYOUT)/eco2/nets.txt --taps $(LAYOUT)/eco2/taps.txt --out $@ \
 	  2>&1 | tee $(LAYOUT)/logs/5_3_eco2_splice.log
 
 $(LAYOUT)/6_final.def: flow/eco2_finish.tcl flow/eco2_common.tcl $(CTS_COMMON) $(LAYOUT)/5_3_eco2.def
-	$(PNR) -log $(LAYOUT)/logs/6_final.log flow/eco2_finish.tcl
+	ECO2_SPARES=$(ECO2_SPARES) $(PNR) -log $(LAYOUT)/logs/6_final.log flow/eco2_finish.tcl
 else
 # ECO 1 takes the final drop's routed database of release 1.0 ('make
 # REVISION=rolloff gds' builds it) to a routed and filled database of its own,
@@ -313,7 +317,14 @@ cts: $(LAYOUT)/4_cts.odb
 route: $(LAYOUT)/5_2_route.odb
 finish: $(LAYOUT)/6_final.def
 gds: $(LAYOUT)/6_final.gds
-picture: $(if $(ECO)$(ECO2),,$(LAYOUT)/4_place.png) $(LAYOUT)/6_final.png
+picture: $(if $(ECO)$(ECO2),,$(LAYOUT)/4_place.png) $(LAYOUT)/6_final.png $(if $(ECO2),$(LAYOUT)/6_final_eco2.png)
+
+# ECO 2's changed area, its wiring and used spares highlighted
+$(LAYOUT)/6_final_eco2.png: scripts/eco_picture.py $(LAYOUT)/6_final.gds $(SPARES_USED)
+	$(PYTHON_EXE) scripts/eco_picture.py $(LAYOUT)/6_final.gds --def $(LAYOUT)/6_final.def \
+	  --start $(ECO2_START)/6_final.def --nets $(LAYOUT)/eco2/nets.txt --taps $(LAYOUT)/eco2/taps.txt \
+	  --spares $(SPARES_USED) --lef $(word 2,$(FLOW_LEFS)) \
+	  --layers $(KIT_TECH)/sg13g2.lyp --width 500 --out $@
 
 # Floorplan and scan targets, entering placement and placed. ECO 1 and
 # ECO 2 keep the placement that they start from, so their routed layouts are
@@ -334,17 +345,23 @@ endif
 .PHONY: spare-table
 spare-table: $(LAYOUT)/spare_cells.rst
 
-$(LAYOUT)/spare_cells.rst: $(LAYOUT)/4_place.odb scripts/spare_table.py
-	python3 scripts/spare_table.py $(LAYOUT)/4_place.def --lef $(FLOW_LEFS) --out $@
+$(LAYOUT)/spare_cells.rst: $(LAYOUT)/4_place.odb scripts/spare_table.py $(SPARES_USED)
+	python3 scripts/spare_table.py $(LAYOUT)/4_place.def --lef $(FLOW_LEFS) --used $(SPARES_USED) --out $@
 
 # The committed page against the placed layout in hand
 .PHONY: check-spare-table
 check-spare-table: $(LAYOUT)/spare_cells.rst
 	diff -q doc/spare_cells.rst $(LAYOUT)/spare_cells.rst
 
-# Constraints and taps on the placed layout
+# Constraints and taps on the placed layout, or on ECO 2's routed layout,
+# which it places no cell of
+ifneq ($(ECO2),)
+early: $(LAYOUT)/6_final.def
+	$(SIGNOFF) --early $(LAYOUT)/6_final.def --out $(CI_OUT)/early
+else
 early: $(LAYOUT)/4_place.odb
 	$(SIGNOFF) --early $(LAYOUT)/4_place.def
+endif
 
 include tools/checks.mk
 
@@ -362,47 +379,73 @@ CI_LOGS := build/ci
 check: check-model check-pin-table
 	mkdir -p $(CI_LOGS)
 	$(MAKE) REVISION=rolloff_eco1 eco-source
+	$(MAKE) REVISION=rolloff_175_eco2 eco2-source
 	$(MAKE) REVISION=base check-revision > $(CI_LOGS)/base.log 2>&1 & base=$$!; \
 	$(MAKE) REVISION=rolloff check-revision > $(CI_LOGS)/rolloff.log 2>&1 & rolloff=$$!; \
 	$(MAKE) REVISION=rolloff_eco1 check-eco-function > $(CI_LOGS)/rolloff_eco1.log 2>&1 & eco=$$!; \
 	$(MAKE) REVISION=rolloff_compact check-compact > $(CI_LOGS)/rolloff_compact.log 2>&1 & compact=$$!; \
 	$(MAKE) REVISION=rolloff_175 check-grade > $(CI_LOGS)/rolloff_175.log 2>&1 & grade=$$!; \
+	$(MAKE) REVISION=rolloff_175_eco2 check-eco2-function > $(CI_LOGS)/rolloff_175_eco2.log 2>&1 & eco2=$$!; \
 	status=0; \
 	wait $$base || status=1; \
 	wait $$rolloff || status=$$((status + 2)); \
 	wait $$eco || status=$$((status + 4)); \
 	wait $$compact || status=$$((status + 8)); \
 	wait $$grade || status=$$((status + 16)); \
-	cat $(CI_LOGS)/base.log $(CI_LOGS)/rolloff.log $(CI_LOGS)/rolloff_eco1.log $(CI_LOGS)/rolloff_compact.log $(CI_LOGS)/rolloff_175.log; \
+	wait $$eco2 || status=$$((status + 32)); \
+	cat $(CI_LOGS)/base.log $(CI_LOGS)/rolloff.log $(CI_LOGS)/rolloff_eco1.log $(CI_LOGS)/rolloff_compact.log \
+	  $(CI_LOGS)/rolloff_175.log $(CI_LOGS)/rolloff_175_eco2.log; \
 	test $$((status & 1)) -eq 0 || echo "check: the base revision failed"; \
 	test $$((status & 2)) -eq 0 || echo "check: the final drop failed"; \
 	test $$((status & 4)) -eq 0 || echo "check: ECO 1's function checks failed"; \
 	test $$((status & 8)) -eq 0 || echo "check: the compact derivative failed"; \
 	test $$((status & 16)) -eq 0 || echo "check: the speed grade failed"; \
+	test $$((status & 32)) -eq 0 || echo "check: ECO 2's function checks failed"; \
 	test $$status -eq 0
 	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
-	python3 scripts/compare_macros.py build/$(DESIGN)_rolloff/6_final.def build/$(DESIGN)_rolloff_175/5_2_route.def
-	$(MAKE) REVISION=rolloff_eco1 check-eco-layout
+	python3 scripts/compare_macros.py build/$(DESIGN)_rolloff/6_final.def build/$(DESIGN)_rolloff_175/6_final.def
+	$(MAKE) REVISION=rolloff_eco1 check-eco-layout > $(CI_LOGS)/rolloff_eco1_layout.log 2>&1 & eco=$$!; \
+	$(MAKE) REVISION=rolloff_175_eco2 check-eco2-layout > $(CI_LOGS)/rolloff_175_eco2_layout.log 2>&1 & eco2=$$!; \
+	status=0; \
+	wait $$eco || status=1; \
+	wait $$eco2 || status=$$((status + 2)); \
+	cat $(CI_LOGS)/rolloff_eco1_layout.log $(CI_LOGS)/rolloff_175_eco2_layout.log; \
+	test $$((status & 1)) -eq 0 || echo "check: ECO 1's layout checks failed"; \
+	test $$((status & 2)) -eq 0 || echo "check: ECO 2's layout checks failed"; \
+	test $$status -eq 0
 	$(MAKE) check-release-hashes
 
 check-revision: check-function check-gating gds views check-floorplan early check-layout equivalence equivalence-routed
 
-# The compact derivative: its flow through detailed routing on ECO 1's
-# netlist, the floorplan check, the early sign-off run on its placed layout
-# and its pin order page. Its function checks are ECO 1's.
+# The compact derivative: its flow to GDS on ECO 1's netlist, the floorplan
+# check, the early sign-off run on its placed layout and its pin order page.
+# Its function checks are ECO 1's.
 .PHONY: check-compact check-compact-pins
-check-compact: route check-floorplan early check-compact-pins
+check-compact: gds check-floorplan early check-compact-pins
 
-# The speed grade: its flow through detailed routing from its own synthesis,
-# the floorplan check, the early sign-off run on its placed layout, the
-# spare cell page, each of its own modules against ECO 1's with the faults
-# that those benches must catch, and the bench's register run from random
-# power-up states. Its bench runs in the whole sign-off run.
+# The speed grade: its flow to GDS from its own synthesis, the floorplan
+# check, the early sign-off run on its placed layout, the spare cell page,
+# each of its own modules against ECO 1's with the faults that those benches
+# must catch, and the bench's register run from random power-up states. Its
+# bench runs in the whole sign-off run.
 .PHONY: check-grade
-check-grade: route check-floorplan early check-spare-table check-grade-units check-grade-units-faults check-grade-power-up
+check-grade: gds check-floorplan early check-spare-table check-grade-units check-grade-units-faults check-grade-power-up
+
+# ECO 2: its model, the locked bench with coverage and mutants, its own test
+# on the patched RTL, and that test failing on the grade of release 1.3;
+# then its stage on the grade's layout through the GDS, the floorplan check
+# with its used spares, the chains against the grade's, the layout's
+# sign-off items, the early run on its routed layout and its test on the
+# routed netlist. Its routed equivalence, about 20 minutes, runs in 'make
+# signoff'.
+.PHONY: check-eco2 check-eco2-function check-eco2-layout
+check-eco2: check-eco2-function check-eco2-layout
+check-eco2-function: check-eco2-model check-function check-eco2-test check-eco2-sees-change check-grade-power-up
+check-eco2-layout: gds check-floorplan check-eco-chains check-layout early check-eco2-test-routed
 
 # The released layouts rebuilt byte for byte: their DEF and GDS against the
-# hashes of release 1.1
+# hashes of release 1.1 (base, final drop, ECO 1) and release 1.3 (compact
+# derivative, speed grade)
 RELEASE_HASHES := runs/release_hashes.sha256
 .PHONY: check-release-hashes
 check-release-hashes:
@@ -483,7 +526,8 @@ signoff:
 SIGNOFF_FLAGS ?=
 signoff-revision: gds picture views check-floorplan
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) xcheck scan-routed check-gating flat-timing check-clocks $(if $(ECO),check-eco-chains) $(if $(ECO_SRC),equivalence-routed)
+	$(MAKE) xcheck scan-routed check-gating flat-timing check-clocks $(if $(ECO)$(ECO2),check-eco-chains) \
+	  $(if $(ECO2),check-eco2-test check-eco2-test-routed check-grade-power-up) $(if $(ECO_SRC),equivalence-routed)
 # Flat timing of the routed netlist against sign-off's figures
 # Needs a whole sign-off run of the same layout first (its report.json and
 # parasitics/CORNER.spef); a missing or stale input fails the target.
@@ -542,11 +586,13 @@ handoff-revision: views $(LAYOUT)/6_final_pg.v scripts/handoff.py
 $(LAYOUT)/6_final_pg.v: flow/handoff.tcl $(CTS_COMMON) $(LAYOUT)/6_final.def
 	$(PNR) -log $(LAYOUT)/logs/6_handoff.log flow/handoff.tcl
 
-# ECO 1's scan chains against the final drop's of release 1.0: the same
-# chains, each with its flops in the same order
-ifneq ($(ECO),)
+# An ECO's scan chains against those of the layout that it starts from
+# (ECO 1: the final drop of release 1.0; ECO 2: the speed grade of release
+# 1.3): the same chains, each with its flops in the same order
+ifneq ($(ECO)$(ECO2),)
+CHAIN_START := $(if $(ECO2),$(ECO2_START),$(ECO_START))
 .PHONY: check-eco-chains
-$(SCAN_DIR)/start_6_final.v: $(ECO_START)/6_final.def scripts/write_netlist.tcl
+$(SCAN_DIR)/start_6_final.v: $(CHAIN_START)/6_final.def scripts/write_netlist.tcl
 	mkdir -p $(SCAN_DIR)
 	rm -f $@
 	$(call WRITE_NETLIST,$<,$@) > $(SCAN_DIR)/write_start.log 2>&1 || { cat $(SCAN_DIR)/write_start.log; exit 1; }
@@ -556,5 +602,5 @@ check-eco-chains: scan-chains-$(ROUTED_STAGE) $(SCAN_DIR)/start_6_final.v
 	python3 scripts/scan_chains.py $(SCAN_DIR)/start_6_final.v --cells $(SCAN_CELLS) \
 	  --report $(SCAN_DIR)/start_chains.txt --order $(SCAN_DIR)/start_order.txt
 	diff -q $(SCAN_DIR)/start_order.txt $(SCAN_DIR)/$(ROUTED_STAGE)_order.txt
-	@echo "check-eco-chains: $$(wc -l < $(SCAN_DIR)/start_order.txt) scan flops in the same chains and order as release 1.0"
+	@echo "check-eco-chains: $$(wc -l < $(SCAN_DIR)/start_order.txt) scan flops in the same chains and order as $(CHAIN_START)"
 endif

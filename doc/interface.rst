@@ -209,7 +209,12 @@ and ``in_valid`` the validity of the data, so a start is honoured with
      - Stray beat, ignored
      - ``STRAY_BEAT``
      -
-   * - Outside an A-line, ``CTRL.ENABLE`` = 0
+   * - Outside an A-line, ``CTRL.ENABLE`` = 0, ``in_start`` = 1
+     - Ignored. After ECO 2 of the speed grade alone, the start is flagged,
+       whatever ``in_valid`` is.
+     - ``START_DISABLED`` (ECO 2 alone)
+     -
+   * - Outside an A-line, ``CTRL.ENABLE`` = 0, ``in_start`` = 0
      - Ignored without a flag
      -
      -
@@ -220,6 +225,13 @@ A beat can set two rows at once, for example a misplaced start with
 being accepted, and holes and misplaced starts inside the last accepted A-line
 are still flagged. While the core is in reset every input is ignored, and after
 a core reset ``CTRL.ENABLE`` is 0.
+
+The ``START_DISABLED`` row holds for ECO 2 of the speed grade alone, so that
+a bring-up that enables the block late sees the A-lines that it lost. A start
+in the core cycle of the write that sets ``CTRL.ENABLE`` still sees the old
+value, as for a write that clears it, so it is not accepted and sets
+``START_DISABLED``. Every other configuration ignores a start while disabled
+without a flag.
 
 Depth stream
 ============
@@ -294,9 +306,10 @@ the value in the table, and the register-side reset changes none.
      - [31:0]
      - ID
      - 0x434F_4400
-     - 0x434F_4401 in the final drop of release 1.0 and 0x434F_4403 after
-       ECO 1. Bit 0 shows the roll-off, bit 1 that the curve resets to
-       unity gain.
+     - 0x434F_4401 in the final drop of release 1.0, 0x434F_4403 after
+       ECO 1 and in the speed grade, and 0x434F_4407 after ECO 2 of the
+       speed grade alone. Bit 0 shows the roll-off, bit 1 that the curve
+       resets to unity gain, bit 2 that ``ERROR`` has ``START_DISABLED``.
    * - 0x04
      - ``CTRL``
      - RW
@@ -416,6 +429,14 @@ the value in the table, and the register-side reset changes none.
      - STRAY_BEAT
      - 0
      -
+   * -
+     -
+     -
+     - [4]
+     - START_DISABLED
+     - 0
+     - ECO 2 of the speed grade alone: a start while ``CTRL.ENABLE`` = 0,
+       see "Sample stream". Reads 0 and ignores writes elsewhere.
    * - 0x14
      - ``COUNTS``
      - RO, write clears
@@ -633,6 +654,10 @@ The table lists every place where requests meet on one address or resource.
    * - A write that clears ``CTRL.ENABLE`` and an A-line in flight
      - The A-line completes. A start in the core cycle of the write is still
        accepted.
+   * - A write that sets ``CTRL.ENABLE`` and a start outside an A-line in
+       the core cycle of the write
+     - The start is not accepted. After ECO 2 of the speed grade alone, it
+       sets ``START_DISABLED``.
    * - A write of ``CAL_G`` or ``CAL_P`` and a loop update in the same cycle
      - The write wins, that cycle's update is lost, and the loop continues
        from the written value. ``CAL_ENABLE`` acts at once.

@@ -104,26 +104,68 @@ foreach name $used_spares {
   }
 }
 
-# Take up the wires of every net whose pins changed
+# Take up the wires of every net whose pins changed, unless they reach above
+# the change's layers. Such a net may only gain pins: its wires stay, and the
+# router joins the new pins to its driver.
+regexp {(\d)$} $eco_layer_max -> eco_top
 set eco_nets {}
+set taps {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial]} {
     continue
   }
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    lappend eco_nets $name
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+    continue
+  }
+  if {[dict exists $pins_before $name] && [top_metal $net] > $eco_top} {
+    set old_pins [dict get $pins_before $name]
+    set new_iterms {}
+    foreach iterm [$net getITerms] {
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$pin_name ni $old_pins} {
+        lappend new_iterms $iterm
+      }
     }
+    if {[llength [$net getITerms]] - [llength $new_iterms] != [llength $old_pins]} {
+      error "eco2: net $name reaches Metal[top_metal $net] and loses pins"
+    }
+
+    # Branch from the driver, whose output pin leaves room beside the old via
+    set anchor [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {$anchor eq {}} {
+      error "eco2: net $name has no driver to branch from"
+    }
+    set nearest 0
+    foreach iterm $new_iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      lassign [[$anchor getInst] getLocation] anchor_x anchor_y
+      set nearest [expr {max($nearest, abs($x - $anchor_x) + abs($y - $anchor_y))}]
+    }
+    set line [list $name [[$anchor getInst] getName] [[$anchor getMTerm] getName]]
+    foreach iterm $new_iterms {
+      lappend line [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }
+    lappend taps $line
+    puts [format "eco2: net %s keeps its wires to Metal%d, branch from its driver %s/%s, %.0f um to its farthest new pin" \
+      $name [top_metal $net] [lindex $line 1] [lindex $line 2] [expr {$nearest / 1000.0}]]
+    continue
+  }
+  lappend eco_nets $name
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 set eco_nets [lsort $eco_nets]
 puts "eco2: [llength $eco_nets] nets to route: $eco_nets"
+puts "eco2: [llength $taps] nets to branch: [lmap tap $taps {lindex $tap 0}]"
 
 # Write the patched layout and the nets that the router takes
 set handle [open [file join $eco_dir nets.txt] w]
 puts $handle [join $eco_nets \n]
+close $handle
+set handle [open [file join $eco_dir taps.txt] w]
+puts $handle [join [lmap tap $taps { join $tap " " }] \n]
 close $handle
 set handle [open [file join $eco_dir cells.txt] w]
 puts $handle [join $cells_before \n]

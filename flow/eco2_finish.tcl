@@ -78,14 +78,19 @@ report_checks -path_delay min -corner fast -group_path_count 10 -format end > [f
 set eco_report [file join $report_dir 6_final_eco2.rpt]
 set handle [open $eco_report w]
 close $handle
-set eco_flop spare_32_sdfrbpq_1_0
+set handle [open $::env(ECO2_SPARES)]
+set eco_flops [lsearch -all -inline [split [read $handle] \n] spare_*sdf*]
+close $handle
 report_checks -path_delay max -through [get_nets {eco2_*}] -group_path_count 20 -format end >> $eco_report
 report_checks -path_delay max -through [get_nets {eco2_rdata4}] -fields {slew cap fanout} >> $eco_report
 report_checks -path_delay max -through [get_nets {eco2_rdata2}] -fields {slew cap fanout} >> $eco_report
-report_checks -path_delay max -to [get_pins $eco_flop/D] -fields {slew cap fanout} >> $eco_report
-report_checks -path_delay max -through [get_nets {_044519_}] -fields {slew cap fanout} >> $eco_report
-report_checks -path_delay min -corner fast -to [get_pins $eco_flop/D] -fields {slew cap} >> $eco_report
-report_checks -path_delay min -corner fast -from [get_pins $eco_flop/CLK] -group_path_count 5 -format end >> $eco_report
+foreach eco_flop $eco_flops {
+  report_checks -path_delay max -to [get_pins $eco_flop/D] -fields {slew cap fanout} >> $eco_report
+}
+foreach eco_flop $eco_flops {
+  report_checks -path_delay min -corner fast -to [get_pins $eco_flop/D] -fields {slew cap} >> $eco_report
+  report_checks -path_delay min -corner fast -from [get_pins $eco_flop/CLK] -group_path_count 5 -format end >> $eco_report
+}
 report_checks -path_delay min -corner fast -through [get_nets {eco2_*}] -group_path_count 20 -format end >> $eco_report
 puts "eco2 finish: the change's paths are in $eco_report"
 report_checks -path_delay max -fields {slew cap fanout}

@@ -121,6 +121,8 @@ def main():
     parser.add_argument("layout", help="placed or routed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--prefix", default="spare_", help="name prefix of the spare cells")
+    parser.add_argument("--used", help="file of the spare cells that a change uses, one a line")
+    parser.add_argument("--used-by", default="ECO 2", help="the change that uses them")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -170,6 +172,16 @@ def main():
         reach = max(reach, nearest)
     reach = math.sqrt(reach)
 
+    # Read the spares in use
+    used = []
+    if args.used:
+        with open(args.used) as handle:
+            used = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+        unknown = [name for name in used if name not in spare_names]
+        if unknown or not used:
+            sys.exit("spare_table: %s lists no spare cells or names others, such as %s" % (args.used, unknown[:1]))
+    used_in = Counter(int(cluster_pattern.match(name).group(1)) for name in used)
+
     # Find the chain of every spare flop
     chain_of = trace_chains(components, nets)
     unchained = [name for name in sorted(spare_names)
@@ -204,7 +216,7 @@ def main():
     )
     lines += textwrap.wrap(text, 78, break_on_hyphens=False) + [""]
     text = (
-        f"Every input of a spare cell is tied low, except the flops' ``RESET_B``, which is tied high, "
+        f"Every input of a free spare cell is tied low, except the flops' ``RESET_B``, which is tied high, "
         f"and every output is open. The {flops} scan flops of each cluster are clocked by ``clk`` "
         f"from the clock tree, take ``scan_en`` on ``SCE`` and sit on the core scan chains with only "
         f"``D`` tied, so a change that uses one needs no new clock or scan connection."
@@ -225,25 +237,48 @@ def main():
     lines.append("")
     text = (
         "Each cluster is given by its south-west corner, in µm from the die's south-west corner, "
-        "and by the scan chains of its flops."
+        "by the scan chains of its flops, and by the spare cells that are already in use."
     )
+    if used:
+        whole = len(clusters) - len(used_in)
+        text += (
+            f" {args.used_by} uses {len(used)} spare cells of clusters "
+            f"{' and '.join(str(number) for number in sorted(used_in))}, listed below, so {whole} "
+            f"clusters remain whole. A used cell must not be taken again."
+        )
     lines += textwrap.wrap(text, 78, break_on_hyphens=False) + [""]
     lines += [
         ".. list-table:: Clusters",
         "   :header-rows: 1",
-        "   :widths: 20 25 25 30",
+        "   :widths: 16 21 21 21 21",
         "",
         "   * - Cluster",
         "     - x (µm)",
         "     - y (µm)",
         "     - Scan chains",
+        "     - Cells in use",
     ]
     for number in sorted(clusters):
         x1, y1, x2, y2 = boxes[number]
         chains = sorted({chain_of[name] for name in clusters[number] if name in chain_of})
         listed = ", ".join(str(chain) for chain in chains)
-        lines += [f"   * - {number}", f"     - {x1:.2f}", f"     - {y1:.2f}", f"     - {listed}"]
+        lines += [f"   * - {number}", f"     - {x1:.2f}", f"     - {y1:.2f}", f"     - {listed}",
+                  f"     - {used_in.get(number, 0)}"]
     lines.append("")
+    if used:
+        lines += [
+            f".. list-table:: Spare cells in use by {args.used_by}",
+            "   :header-rows: 1",
+            "   :widths: 40 35 25",
+            "",
+            "   * - Instance",
+            "     - Master",
+            "     - Cluster",
+        ]
+        for name in used:
+            number = cluster_pattern.match(name).group(1)
+            lines += [f"   * - ``{name}``", f"     - ``{components[name][0]}``", f"     - {number}"]
+        lines.append("")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))
     print(f"spare_table: {len(clusters)} clusters of {spare_count} spare cells and {tie_count} ties, "

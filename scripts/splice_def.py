@@ -58,6 +58,15 @@ def connections(text):
     return sorted(re.findall(r"\( (\S+) (\S+) \)", head))
 
 
+def routing(text):
+    """The routing lines of a net entry, from its '+ ROUTED' on."""
+    index = text.find("+ ROUTED")
+    if index < 0:
+        return ""
+    start = text.rfind("\n", 0, index) + 1
+    return text[start:]
+
+
 def wiring_layers(text):
     """Layers and vias that a net entry's routing uses."""
     text = text.split("+ ROUTED", 1)[-1] if "+ ROUTED" in text else ""
@@ -74,12 +83,21 @@ def main():
     parser.add_argument("--edit", required=True, help="patched DEF, the change's nets unrouted")
     parser.add_argument("--route", required=True, help="DEF of the session that routed them")
     parser.add_argument("--nets", required=True, help="the change's nets, one a line")
+    parser.add_argument("--taps", help="nets that keep their wires and gain a branch: net, old pin, new pins")
     parser.add_argument("--layers", default=LAYERS_ALLOWED_DEFAULT, help="metal layers the change may use")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     with open(args.nets) as handle:
         eco_nets = [line.strip() for line in handle if line.strip()]
+    taps = {}
+    if args.taps:
+        with open(args.taps) as handle:
+            for line in handle:
+                words = line.split()
+                if words:
+                    taps[words[0]] = [tuple(words[index:index + 2]) for index in range(1, len(words), 2)]
+    print(f"splice: {len(taps)} nets that keep their wires and gain a branch")
     allowed = set(args.layers.split(","))
     top = max(int(layer[-1]) for layer in allowed)
     print(f"splice: {len(eco_nets)} nets of the change, on {', '.join(sorted(allowed))}")
@@ -107,7 +125,7 @@ def main():
     route_nets, _ = entries(route_lines, route_sections["NETS"])
     held = 0
     for name in edit_order:
-        if name in eco_nets:
+        if name in eco_nets or name in taps:
             continue
         if start_nets.get(name) != edit_nets[name]:
             failures.append(f"held net {name} differs from the start")
@@ -137,6 +155,43 @@ def main():
                 failures.append(f"net {name} uses via {via}")
         routed[name] = text
     print(f"splice: {len(routed)} routed nets of the change read")
+
+    # Branches of the nets that keep their wires
+    branched = {}
+    for name, pins in taps.items():
+        branch = f"eco2_branch_{name}"
+        if name not in edit_nets or name not in start_nets or branch not in route_nets:
+            failures.append(f"net {name} or its branch is missing")
+            continue
+        old_routing = routing(start_nets[name])
+        if routing(edit_nets[name]) != old_routing or not old_routing:
+            failures.append(f"net {name} does not keep its wires")
+        new_pins = sorted(set(connections(edit_nets[name])) - set(connections(start_nets[name])))
+        if sorted(set(connections(start_nets[name])) - set(connections(edit_nets[name]))):
+            failures.append(f"net {name} loses pins")
+        if connections(route_nets[branch]) != sorted(pins) or sorted(pins[1:]) != new_pins:
+            failures.append(f"branch of {name} joins other pins")
+        text = route_nets[branch]
+        layers, vias = wiring_layers(text)
+        for layer in layers:
+            if layer not in allowed:
+                failures.append(f"branch of {name} uses {layer}")
+        for via in vias:
+            match = VIA_PREFIX.match(via)
+            if not match or int(match.group(2)) >= top:
+                failures.append(f"branch of {name} uses via {via}")
+        lines = routing(text).split("\n")
+        if not lines[0].lstrip().startswith("+ ROUTED "):
+            failures.append(f"branch of {name} has no routes")
+            continue
+        lines[0] = "      NEW " + lines[0].lstrip()[len("+ ROUTED "):]
+        body = edit_nets[name].rstrip()
+        if not body.endswith(";"):
+            failures.append(f"net {name} does not end")
+            continue
+        body = body[:-1].rstrip()
+        branched[name] = body + "\n" + "\n".join(lines)
+    print(f"splice: {len(branched)} branches read")
 
     # Vias that the routing session defined
     start_vias, _ = entries(edit_lines, edit_sections["VIAS"])
@@ -174,7 +229,7 @@ def main():
             text = edit_nets.get(name) if name else None
             if text is None or not line.startswith(text.split("\n")[0]):
                 raise SystemExit(f"splice: lost track of NETS at line {index + 1}")
-            out.append(routed.get(name, text))
+            out.append(routed.get(name, branched.get(name, text)))
             index += text.count("\n") + 1
             continue
         else:

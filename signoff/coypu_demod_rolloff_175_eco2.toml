@@ -66,8 +66,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Only the change's own nets are routed again: 19 whose pins it changes and
-# the 10 that it adds (eco/eco2/connections.tcl)
+# Only the change's own nets are routed again: the 12 that it adds, the 20
+# whose pins it changes within Metal3, and the 2 above Metal3 that gain a
+# branch (eco/eco2/connections.tcl)
 [[goal]]
 figure = "nets_rerouted"
-max = 29
+max = 34
