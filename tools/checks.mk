@@ -308,14 +308,19 @@ GRADE_POWER_UP_SEEDS   := 1 2 3 4
 GRADE_POWER_UP_RUN     := +test=regs,enable
 GRADE_POWER_UP_MUTANTS := $(sort $(wildcard tests/grade_175/mutants/*.patch))
 GRADE_POWER_UP_BENCH    = $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["files"])')
-GRADE_POWER_UP_SIMULATE = $(SIMULATE) --build-threads 4 $(1) $(GRADE_POWER_UP_BENCH) -I$(ECO_SRC)/tests/cases \
-                          -DCASES_DIR='"$(ECO_SRC)/tests/cases"' --top coypu_demod_tb \
+# ECO 2 runs it on its own copy of the grade's sources, which keeps the
+# grade's register file with ECO 2's patch
+GRADE_POWER_UP_RTL      = $(if $(ECO2),$(RTL_DIR),rtl/grade_175)
+GRADE_POWER_UP_CASES    = $(if $(ECO2),$(ECO2_SRC),$(ECO_SRC))/tests/cases
+GRADE_POWER_UP_SIMULATE = $(SIMULATE) --build-threads 4 $(1) $(GRADE_POWER_UP_BENCH) -I$(GRADE_POWER_UP_CASES) \
+                          -DCASES_DIR='"$(GRADE_POWER_UP_CASES)"' --top coypu_demod_tb \
                           --two-state=random:$(2) --two-state-module $(DESIGN) $(GRADE_POWER_UP_RUN)
 
 .PHONY: check-grade-power-up
 
 check-grade-power-up: $(RTL_LIST) $(RTL_FILES) $(DESIGN_JSON) $(GRADE_POWER_UP_MUTANTS)
-	@test "$(REVISION)" = rolloff_175 || { echo "check-grade-power-up: run it with REVISION=rolloff_175"; exit 1; }
+	@test "$(REVISION)" = rolloff_175 || test "$(REVISION)" = rolloff_175_eco2 || \
+	  { echo "check-grade-power-up: run it with REVISION=rolloff_175 or rolloff_175_eco2"; exit 1; }
 	rm -rf $(GRADE_POWER_UP_DIR)
 	mkdir -p $(GRADE_POWER_UP_DIR)
 	@failed=0; \
@@ -335,14 +340,14 @@ check-grade-power-up: $(RTL_LIST) $(RTL_FILES) $(DESIGN_JSON) $(GRADE_POWER_UP_M
 	for patch in $(GRADE_POWER_UP_MUTANTS); do \
 	  name=$$(basename $$patch .patch); \
 	  copy=$(GRADE_POWER_UP_DIR)/$$name; \
-	  mkdir -p $$copy/rtl; \
-	  cp -r rtl/grade_175 $$copy/rtl/; \
+	  mkdir -p $$copy/rtl/grade_175; \
+	  cp -r $(GRADE_POWER_UP_RTL)/. $$copy/rtl/grade_175/; \
 	  if ! patch -s -p1 -d $$copy < $$patch; then \
 	    echo "check-grade-power-up: $$patch does not apply"; \
 	    failed=1; \
 	    continue; \
 	  fi; \
-	  rtl=$$(sed -e 's/#.*//' -e "s|^rtl/grade_175/|$$copy/rtl/grade_175/|" $(RTL_LIST)); \
+	  rtl=$$(sed -e 's/#.*//' -e "s|^$(GRADE_POWER_UP_RTL)/|$$copy/rtl/grade_175/|" $(RTL_LIST)); \
 	  caught=0; \
 	  for seed in $(GRADE_POWER_UP_SEEDS); do \
 	    log=$$copy/seed_$$seed.log; \
