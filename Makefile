@@ -520,6 +520,7 @@ signoff:
 	$(MAKE) REVISION=rolloff_compact signoff-revision
 	$(MAKE) REVISION=rolloff_175 signoff-revision
 	python3 scripts/compare_macros.py build/$(DESIGN)_rolloff/6_final.def build/$(DESIGN)_rolloff_175/6_final.def
+	$(MAKE) REVISION=rolloff_175_eco2 signoff-revision
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release applies the
 # release bars
@@ -567,8 +568,8 @@ equivalence-routed: $(LAYOUT)/6_final.def $(NETLIST)
 	mkdir -p $(EQ_ROUTED_DIR)
 	$(EQUIVALENCE_ROUTED) 2>&1 | tee $(EQ_ROUTED_DIR)/run.log
 
-# Hand-off views of both revisions, each from its layout that the whole
-# sign-off run passed ('make signoff' first)
+# Hand-off views of every configuration, each from its layout that the
+# whole sign-off run passed ('make signoff' first)
 HANDOFF_DIR := build/handoff
 
 .PHONY: handoff handoff-revision
@@ -578,6 +579,7 @@ handoff:
 	$(MAKE) REVISION=rolloff_eco1 handoff-revision
 	$(MAKE) REVISION=rolloff_compact handoff-revision
 	$(MAKE) REVISION=rolloff_175 handoff-revision
+	$(MAKE) REVISION=rolloff_175_eco2 handoff-revision
 
 handoff-revision: views $(LAYOUT)/6_final_pg.v scripts/handoff.py
 	python3 scripts/handoff.py --revision $(REVISION) --config signoff/$(CONFIG).toml \

@@ -116,6 +116,11 @@ def trace_chains(components, nets):
     return chain_of
 
 
+def listing(words):
+    """Words joined as in a sentence: a, b and c."""
+    return words[0] if len(words) == 1 else ", ".join(words[:-1]) + " and " + words[-1]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="placed or routed DEF")
@@ -243,7 +248,7 @@ def main():
         whole = len(clusters) - len(used_in)
         text += (
             f" {args.used_by} uses {len(used)} spare cells of clusters "
-            f"{' and '.join(str(number) for number in sorted(used_in))}, listed below, so {whole} "
+            f"{listing([str(number) for number in sorted(used_in)])}, listed below, so {whole} "
             f"clusters remain whole. A used cell must not be taken again."
         )
     lines += textwrap.wrap(text, 78, break_on_hyphens=False) + [""]
