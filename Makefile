@@ -373,9 +373,10 @@ include tools/checks.mk
 CI_OUT := build/signoff/ci_$(CONFIG)
 CI_LOGS := build/ci
 
-# Both revisions and ECO 1's function checks run side by side, each with its
-# own build folder, and their logs are printed whole once all have ended.
-# ECO 1's layout then follows from the final drop's.
+# Both revisions, ECO 1's and ECO 2's function checks, the derivative and the
+# grade run side by side, each with its own build folder, and their logs are
+# printed whole once all have ended. ECO 2's layout follows the grade's in the
+# grade's job, and ECO 1's layout follows the final drop's at the end.
 check: check-model check-pin-table
 	mkdir -p $(CI_LOGS)
 	$(MAKE) REVISION=rolloff_eco1 eco-source
@@ -384,7 +385,8 @@ check: check-model check-pin-table
 	$(MAKE) REVISION=rolloff check-revision > $(CI_LOGS)/rolloff.log 2>&1 & rolloff=$$!; \
 	$(MAKE) REVISION=rolloff_eco1 check-eco-function > $(CI_LOGS)/rolloff_eco1.log 2>&1 & eco=$$!; \
 	$(MAKE) REVISION=rolloff_compact check-compact > $(CI_LOGS)/rolloff_compact.log 2>&1 & compact=$$!; \
-	$(MAKE) REVISION=rolloff_175 check-grade > $(CI_LOGS)/rolloff_175.log 2>&1 & grade=$$!; \
+	{ $(MAKE) REVISION=rolloff_175 check-grade && $(MAKE) REVISION=rolloff_175_eco2 check-eco2-layout; } \
+	  > $(CI_LOGS)/rolloff_175.log 2>&1 & grade=$$!; \
 	$(MAKE) REVISION=rolloff_175_eco2 check-eco2-function > $(CI_LOGS)/rolloff_175_eco2.log 2>&1 & eco2=$$!; \
 	status=0; \
 	wait $$base || status=1; \
@@ -399,20 +401,12 @@ check: check-model check-pin-table
 	test $$((status & 2)) -eq 0 || echo "check: the final drop failed"; \
 	test $$((status & 4)) -eq 0 || echo "check: ECO 1's function checks failed"; \
 	test $$((status & 8)) -eq 0 || echo "check: the compact derivative failed"; \
-	test $$((status & 16)) -eq 0 || echo "check: the speed grade failed"; \
+	test $$((status & 16)) -eq 0 || echo "check: the speed grade or ECO 2's layout checks failed"; \
 	test $$((status & 32)) -eq 0 || echo "check: ECO 2's function checks failed"; \
 	test $$status -eq 0
 	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
 	python3 scripts/compare_macros.py build/$(DESIGN)_rolloff/6_final.def build/$(DESIGN)_rolloff_175/6_final.def
-	$(MAKE) REVISION=rolloff_eco1 check-eco-layout > $(CI_LOGS)/rolloff_eco1_layout.log 2>&1 & eco=$$!; \
-	$(MAKE) REVISION=rolloff_175_eco2 check-eco2-layout > $(CI_LOGS)/rolloff_175_eco2_layout.log 2>&1 & eco2=$$!; \
-	status=0; \
-	wait $$eco || status=1; \
-	wait $$eco2 || status=$$((status + 2)); \
-	cat $(CI_LOGS)/rolloff_eco1_layout.log $(CI_LOGS)/rolloff_175_eco2_layout.log; \
-	test $$((status & 1)) -eq 0 || echo "check: ECO 1's layout checks failed"; \
-	test $$((status & 2)) -eq 0 || echo "check: ECO 2's layout checks failed"; \
-	test $$status -eq 0
+	$(MAKE) REVISION=rolloff_eco1 check-eco-layout
 	$(MAKE) check-release-hashes
 
 check-revision: check-function check-gating gds views check-floorplan early check-layout equivalence equivalence-routed
