@@ -320,3 +320,95 @@ their fixes are in the specification's section "Speed grade".
        (run T1), and the grade's RTL 147,949 (run G1); the whole run's time
        and largest process are in the run record.
 
+
+ECO 2 of the speed grade
+========================
+
+Before ECO 2 was made, a review worked its cases through the grade's register
+file, bridge, framer, spare clusters, the ECO flow and the sign-off
+configuration, from the requirements and the plan's section on ECO 2. Rows M1
+to M5 come from that review, and their fixes are in the specification's
+section "ECO 2 of the speed grade".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Read terms on the read data register's input, outside the register
+       file's ``read_enable`` gate, return ``reg_rdata`` = 0x0000_0010 for a
+       write of 0x10 to ``ERROR`` with bit 4 set, since the bit clears only at
+       the end of the write's cycle, and 0x4 for a write to ``ID``. They
+       also bypass the bridge's hold and clear of ``core_rdata``.
+     - high
+     - The terms are ``select_error & read_enable & error[4]`` into bit 4 and
+       ``select_id & read_enable`` into bit 2. The netlist merges the
+       multiplexer, its ``read_enable`` gate and the bridge's hold and clear
+       into one cone a bit, so the terms take its read-enable net and the
+       bridge's load condition and join that cone ahead of its last
+       inverter.
+     - ECO 2's test (a clearing write and a write to ``ID``, both returning
+       0) on the patched RTL and on the routed netlist (``make
+       check-eco2-test``, ``check-eco2-test-routed``); the locked bench's
+       register runs on ECO 2's RTL and netlists (run K2); sign-off's
+       equivalence of the routed netlist (K2).
+   * - M2
+     - Nothing kept the reroute to the ECO's nets: ECO 1's stage rerouted
+       185 nets for 127 changed ones, the router also moves clock trunks
+       that the frozen clock tree item does not compare, and a ``layers``
+       item on TopVia1 and TopMetal1 could never fail.
+     - high
+     - Only the ECO's 34 nets are routed, every other net held as special
+       wiring in a scratch session, and the routes are spliced into the
+       patched DEF. Two nets that the grade routes above Metal3 only gain a
+       pin, keep their wires and get a branch. The router is capped at
+       Metal3, the frozen ``layers`` keep Via3 to TopMetal2, and a goal
+       bounds the rerouted nets by 34.
+     - Sign-off's frozen check (layers, placement, base layers, clock tree)
+       and its nets-rerouted goal in K2; the splice's own check that every
+       other net equals the grade's; ``make check-clocks`` on ECO 2's
+       layout.
+   * - M3
+     - The ECO make chain runs the flow's repair, which adds or resizes cells
+       at the grade's hold of +0.061 ns in the flow's extraction, removes and
+       re-places the fill and mends antennas with diodes, so the 0-cell goals
+       fail.
+     - medium
+     - ECO 2's stage has no repair, fill or diode step. It reports timing and
+       stops on any violation and on any change of a cell's master or place.
+     - Sign-off's goals of 0 cells added, removed, moved and resized in K2;
+       the stage stopped on a layout with one cell moved (``runs/eco2.rst``).
+   * - M4
+     - ECO 2's patches in ``eco/`` would join ECO 1's patch list, so ECO 1's
+       bench would expect 0x434F_4407 and a framer patch would change three
+       released netlists.
+     - high
+     - ECO 2's patches are in ``eco/eco2/``, applied by their own rule after
+       ECO 1's, to a copy of the grade's sources.
+     - ``make check-release-hashes`` (the base, the final drop, ECO 1, the
+       derivative and the grade against their release hashes) in CI.
+   * - M5
+     - The floorplan check fails on every untied spare input and every spare
+       output that drives logic, and the spare cell page would list the used
+       cells as free.
+     - medium
+     - ``eco/eco2/spares.txt`` lists the used spares. The floorplan check
+       excuses exactly those, fails on a listed spare that is not in use, and
+       still fails on any other spare with an untied input or a loaded
+       output. The spare page and the integration notes mark the used cells.
+     - The floorplan check on ECO 2's layout, and its failure on a list
+       without one used spare (``runs/eco2.rst``); ``make
+       check-spare-table``.
+
+The review also found sound that the event cannot coincide with ``accept``
+and takes ``ENABLE``'s boundary, the write-1-to-clear next state with the set
+winning, the register-side reset leaving the bit, the tie-high cell of each
+cluster as the flops' reset, the spare clusters' reach, scan shift and the
+chains, hold repair with spare buffers, latency and pins. In the grade's
+layout the framer and the register file lie within 170 µm, so the second
+flop that the plan allowed for a far event is not needed.

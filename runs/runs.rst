@@ -61,6 +61,9 @@ E4   7a17863  ECO 1, SIGNOFF PASS             +0.029  0.00   +0.097  0     0 / 0
 C3   7a17863  compact, SIGNOFF PASS           +0.415  0.00   +0.091  0     0 / 0      2.56  165k   release_1_3.rst
 G3   7a17863  grade, SIGNOFF PASS             +0.121  0.00   +0.092  0     0 / 0      2.70  169k   release_1_3.rst
 L10  7a17863  grade, release, PASS            +0.121  0.00   +0.092  0     0 / 0      2.70  169k   release_1_3.rst
+K1   0cc8485  ECO 2: GDS, flow's extraction   +0.190  0.00   +0.061  0     0          2.70  169k   eco2.rst
+K2   0cc8485  ECO 2, SIGNOFF FAIL (frozen)    +0.121  0.00   +0.092  0     0 / 0      2.70  169k   eco2.rst
+K3   dcdc116  ECO 2, SIGNOFF PASS             +0.121  0.00   +0.092  0     0 / 0      2.70  169k   eco2.rst
 ===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
 
 In the sign-off runs the DRC column gives router markers and then the kit
@@ -92,5 +95,8 @@ synthesized count), G1 the grade's own RTL taken to GDS (area and cells as
 entering placement and synthesized), G2 its first whole sign-off run on
 G1's layout, and X7 the kit's extra DRC rules alone on G2's GDS. S8, F6, E4, C3 and G3
 are ``make signoff`` on a fresh clone of release 1.3, and L10 the grade's
-release run there. B4, a repeat of the base's bench checks on the final bench, is
+release run there. K1 is ECO 2's first stage on the grade's layout of release
+1.3, with the flow's extraction, and K2 its whole run, which failed the frozen
+check of Via3 to Metal5; K3 is the stage with the second connections and its
+whole run. B4, a repeat of the base's bench checks on the final bench, is
 described in ``final_drop.rst``.

@@ -106,6 +106,9 @@ What is left unchecked
   A-lines. Every accepted start resets it, its extra start pulses only restart
   the two following counters before the next window, and lane 1's own start
   output is never read, so it is equivalent at every port and register.
+  (Corrected later: it is lane 1's sixth counter, not the last, and the
+  counter and the two that it restarts do differ as registers, so it is
+  equivalent at the ports alone. ``make check-survivor-109`` catches it.)
 * The SRAM macros are black boxes to DRC and LVS, as the kit ships them.
 
 Reproducibility and CI

@@ -60,6 +60,27 @@ coypu_demod_rolloff_175,setup_slack_ns,0.120997
 coypu_demod_rolloff_175,synth_cells,147949
 coypu_demod_rolloff_175,timed_endpoints,82816
 coypu_demod_rolloff_175,wire_length_um,6.67743e+06
+coypu_demod_rolloff_175_eco2,bench_cycles_per_aline,128
+coypu_demod_rolloff_175_eco2,bench_latency_cycles,302
+coypu_demod_rolloff_175_eco2,bench_rolloff_from_ns,249759
+coypu_demod_rolloff_175_eco2,bench_rolloff_to_ns,266141
+coypu_demod_rolloff_175_eco2,bench_workload_from_ns,116263
+coypu_demod_rolloff_175_eco2,bench_workload_to_ns,141422
+coypu_demod_rolloff_175_eco2,cell_area_um2,2.69849e+06
+coypu_demod_rolloff_175_eco2,core_area_um2,4.84044e+06
+coypu_demod_rolloff_175_eco2,die_area_um2,5.48058e+06
+coypu_demod_rolloff_175_eco2,die_aspect_ratio,1.98124
+coypu_demod_rolloff_175_eco2,excepted_endpoints,508
+coypu_demod_rolloff_175_eco2,exceptions,19
+coypu_demod_rolloff_175_eco2,hold_slack_ns,0.09223
+coypu_demod_rolloff_175_eco2,latency_spread_cycles,0
+coypu_demod_rolloff_175_eco2,max_delays_ns,55.428
+coypu_demod_rolloff_175_eco2,period_ns,5.714
+coypu_demod_rolloff_175_eco2,power_mw,440.054
+coypu_demod_rolloff_175_eco2,setup_slack_ns,0.120997
+coypu_demod_rolloff_175_eco2,synth_cells,149228
+coypu_demod_rolloff_175_eco2,timed_endpoints,82819
+coypu_demod_rolloff_175_eco2,wire_length_um,6.68105e+06
 coypu_demod_rolloff_compact,bench_cycles_per_aline,128
 coypu_demod_rolloff_compact,bench_latency_cycles,302
 coypu_demod_rolloff_compact,bench_rolloff_from_ns,249763
