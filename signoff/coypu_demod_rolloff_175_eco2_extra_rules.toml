@@ -1,0 +1,36 @@
+# Coypu-DEMOD ECO 2 of the speed grade, with the extra DRC rules
+
+include = [
+  "signoff/coypu_demod_rolloff_175_eco2.limits.toml",
+  "signoff/coypu_demod_rolloff_175_common.toml",
+  "signoff/coypu_demod_sources.toml",
+]
+design = "design_rolloff_175_eco2.json"
+patience = 12
+
+[files]
+synth = "build/coypu_demod_rolloff_175_eco2/synth/coypu_demod.v"
+def = "build/coypu_demod_rolloff_175_eco2/6_final.def"
+gds = "build/coypu_demod_rolloff_175_eco2/6_final.gds"
+
+# The kit's extra DRC rules, for one drc run outside CI and make signoff:
+# signoff run signoff/coypu_demod_rolloff_175_eco2_extra_rules.toml --only drc --out build/signoff/coypu_demod_rolloff_175_eco2_extra_rules
+[decks]
+extra_rules = true
+
+# Power on back-to-back A-lines with the roll-off on, after the tables and
+# the curve are loaded
+[power]
+workload = "test=rolloff"
+from_ns = "rolloff_from_ns"
+to_ns = "rolloff_to_ns"
+
+[[goal]]
+figure = "bench_min_latency_cycles"
+min = 302
+max = 302
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+min = 302
+max = 302
