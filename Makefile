@@ -53,6 +53,9 @@ RTL_DIR   := $(ECO2_SRC)/rtl
 RTL_LIST  := $(ECO2_LIST)
 XCHECK_BENCH := $(ECO2_SRC)/tests/xcheck/xcheck_tb.sv
 export FLOW_REVISION := rolloff_175
+# The proof of ECO 2's synthesis against its RTL gave no answer within an
+# hour twice with 8 threads or fewer, and passed in 8 minutes with 12
+EQUIVALENCE_THREADS := 12
 else
 ECO       :=
 RTL_DIR   := rtl
@@ -430,8 +433,7 @@ check-grade: gds check-floorplan early check-spare-table check-grade-units check
 # then its stage on the grade's layout through the GDS, the floorplan check
 # with its used spares, the chains against the grade's, the layout's
 # sign-off items, the early run on its routed layout and its test on the
-# routed netlist. Its routed equivalence, about 20 minutes, runs in 'make
-# signoff'.
+# routed netlist. Its routed equivalence runs in 'make signoff'.
 .PHONY: check-eco2 check-eco2-function check-eco2-layout
 check-eco2: check-eco2-function check-eco2-layout
 check-eco2-function: check-eco2-model check-function check-eco2-test check-eco2-sees-change check-grade-power-up

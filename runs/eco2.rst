@@ -211,22 +211,29 @@ check                             result
                                   caught from seed 2
 ``flat-timing``                   func and shift at the slow and fast corners agree with
                                   sign-off within 0.020 ns
-``equivalence-routed``            FAIL, no answer: see below
+``equivalence-routed``            the routed netlist equals ECO 2's RTL, after two
+                                  runs without an answer (see below)
 ================================  =====================================================
 
-``make equivalence-routed`` failed twice without an answer. Its first step
-proves the synthesized netlist against ECO 2's patched RTL, and it ran out of
-its 3,600 s budget both times, once at 4 threads beside run K3 with 81
-compare points undecided, and once at 8 threads, with a CI rehearsal beside
-it for its last half hour, with 206. All of them are product registers of
-the transform's multipliers, such as
-``u_fft.u_exchange.g_twiddle[2].u_cmul.shared_term``. The step that compares the routed
-netlist with the synthesized one did not run. The grade's own proof of the
-same modules passed in 14 minutes. Sign-off's ``equiv`` check, which proves
-the routed netlist against the synthesized one, and its ``rtl`` check, which
-compares the synthesized netlist with the RTL and rests 1,573 points on
-random cycles, both passed in K3. The miss stays listed until the proof
-passes.
+``make equivalence-routed`` failed twice without an answer before it passed.
+Its first step proves the synthesized netlist against ECO 2's patched RTL,
+and it ran out of its 3,600 s budget both times, once at 4 threads beside
+run K3 with 81 compare points undecided, and once at 8 threads, with a CI
+rehearsal beside it for its last half hour, with 206. All of them were
+product registers of the transform's multipliers, such as
+``u_fft.u_exchange.g_twiddle[2].u_cmul.shared_term``, and the search kept
+only about three cores busy. With 12 threads and nothing but a single-core
+DRC run beside it, both steps passed in 8 minutes, the synthesized netlist
+against the RTL and the routed netlist against the synthesized one:
+
+.. code-block:: text
+
+   eqcheck: PASS, the netlist equals the RTL
+   eqcheck-routed: PASS, the routed netlist equals the RTL
+
+The Makefile now gives ECO 2's equivalence 12 threads
+(``EQUIVALENCE_THREADS``), and a second run with that setting and the usual
+budget passed in the same 8 minutes. The other configurations keep 8.
 
 ``check-eco2-sees-change`` runs the same test on the grade's RTL of release 1.3,
 where it must fail: it reads the old ``ID`` once, finds both starts while
@@ -252,6 +259,6 @@ Open
 - The new test times the enabling write from the register port's fixed 4:1
   clock ratio and no internal probe, so it would not see both directions of
   the ``ENABLE`` boundary move by the same cycle.
-- ``make equivalence-routed`` has no answer for ECO 2 within its budget, so
-  the project's own proof of the routed netlist against the RTL is missing.
+- ECO 2's routed equivalence needs 12 threads to finish within its budget;
+  at 8 or fewer it twice gave no answer.
 - ECO 2 is not released yet (release 1.4).
