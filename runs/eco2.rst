@@ -224,14 +224,8 @@ product registers of the transform's multipliers, such as
 ``u_fft.u_exchange.g_twiddle[2].u_cmul.shared_term``, and the search kept
 only about three cores busy. With 12 threads and nothing but a single-core
 DRC run beside it, both steps passed in 8 minutes, the synthesized netlist
-against the RTL and the routed netlist against the synthesized one:
-
-.. code-block:: text
-
-   eqcheck: PASS, the netlist equals the RTL
-   eqcheck-routed: PASS, the routed netlist equals the RTL
-
-The Makefile now gives ECO 2's equivalence 12 threads
+against the RTL and the routed netlist against the synthesized one, each
+with a proof and nothing left to random cycles. The Makefile now gives ECO 2's equivalence 12 threads
 (``EQUIVALENCE_THREADS``), and a second run with that setting and the usual
 budget passed in the same 8 minutes. The other configurations keep 8.
 
