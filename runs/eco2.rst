@@ -250,7 +250,7 @@ Open
   window, since the tree is the grade's.
 - The kit's extra DRC rules are unchecked on ECO 2's GDS. Run X8
   (``signoff run signoff/coypu_demod_rolloff_175_eco2_extra_rules.toml --only
-  drc -j 2``, on K3's GDS) started at commit 535ae76 and had not ended after
+  drc -j 2``, the configuration of commit c5f4c3c, on K3's GDS) had not ended after
   two hours, when this record landed; its rule deck was still running on one
   core. Density is unchecked, and the SRAMs are black boxes to DRC and LVS.
 - The new test times the enabling write from the register port's fixed 4:1
