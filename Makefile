@@ -519,9 +519,10 @@ signoff:
 	$(MAKE) REVISION=rolloff_175_eco2 signoff-revision
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release applies the
-# release bars
+# release bars. Sign-off reads the synthesized netlist, which ECO 2's
+# metal-only stage does not build on its way to the GDS.
 SIGNOFF_FLAGS ?=
-signoff-revision: gds picture views check-floorplan
+signoff-revision: gds picture views check-floorplan $(NETLIST)
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) xcheck scan-routed check-gating flat-timing check-clocks $(if $(ECO)$(ECO2),check-eco-chains) \
 	  $(if $(ECO2),check-eco2-test check-eco2-test-routed check-grade-power-up) $(if $(ECO_SRC),equivalence-routed)
