@@ -355,8 +355,8 @@ section "ECO 2 of the speed grade".
      - ECO 2's test (a clearing write and a write to ``ID``, both returning
        0) on the patched RTL and on the routed netlist (``make
        check-eco2-test``, ``check-eco2-test-routed``); the locked bench's
-       register runs on ECO 2's RTL and netlists (run K2); sign-off's
-       equivalence of the routed netlist (K2).
+       register runs on ECO 2's RTL and netlists (runs K3 and, in release
+       1.4, L11); sign-off's equivalence of the routed netlist (K3, L11).
    * - M2
      - Nothing kept the reroute to the ECO's nets: ECO 1's stage rerouted
        185 nets for 127 changed ones, the router also moves clock trunks
@@ -370,9 +370,10 @@ section "ECO 2 of the speed grade".
        Metal3, the frozen ``layers`` keep Via3 to TopMetal2, and a goal
        bounds the rerouted nets by 34.
      - Sign-off's frozen check (layers, placement, base layers, clock tree)
-       and its nets-rerouted goal in K2; the splice's own check that every
-       other net equals the grade's; ``make check-clocks`` on ECO 2's
-       layout.
+       and its nets-rerouted goal in K3 and L11 (K2's frozen check failed
+       on Via3 to Metal5, which led to K3's connections); the splice's own
+       check that every other net equals the grade's; ``make check-clocks``
+       on ECO 2's layout.
    * - M3
      - The ECO make chain runs the flow's repair, which adds or resizes cells
        at the grade's hold of +0.061 ns in the flow's extraction, removes and
@@ -381,8 +382,9 @@ section "ECO 2 of the speed grade".
      - medium
      - ECO 2's stage has no repair, fill or diode step. It reports timing and
        stops on any violation and on any change of a cell's master or place.
-     - Sign-off's goals of 0 cells added, removed, moved and resized in K2;
-       the stage stopped on a layout with one cell moved (``runs/eco2.rst``).
+     - Sign-off's goals of 0 cells added, removed, moved and resized in K2,
+       K3 and L11; the stage stopped on a layout with one cell moved
+       (``runs/eco2.rst``).
    * - M4
      - ECO 2's patches in ``eco/`` would join ECO 1's patch list, so ECO 1's
        bench would expect 0x434F_4407 and a framer patch would change three

@@ -250,12 +250,24 @@ Open
   window, since the tree is the grade's.
 - The kit's extra DRC rules are unchecked on ECO 2's GDS. Run X8
   (``signoff run signoff/coypu_demod_rolloff_175_eco2_extra_rules.toml --only
-  drc -j 2``, the configuration of commit c5f4c3c, on K3's GDS) had not ended after
-  two hours, when this record landed; its rule deck was still running on one
-  core. Density is unchecked, and the SRAMs are black boxes to DRC and LVS.
+  drc -j 2``, the configuration of commit c5f4c3c, on K3's GDS) ended twice
+  without an answer. The first attempt had not ended after two hours, when
+  this record first landed, and stopped with the session that ran it. The
+  second, started again from the beginning beside release 1.4's ``make
+  signoff``, was ended by the kernel for want of memory after 2 h 20 min
+  (8,389 s), while the derivative's whole run C4 stood at its peak: the
+  extra rules' deck, which ran on one core, had grown to 13.4 GB, and the
+  drc check reported ``klayout exited with -9: no output`` for it (2 of 3
+  items passed, the extra rules' item in error). The run was set to be the
+  first that the kernel ends, so the release runs went on unharmed
+  (``release_1_4.rst``). X8 needs a machine to itself for about two hours.
+  Density is unchecked, and the SRAMs are black boxes to DRC and LVS.
 - The new test times the enabling write from the register port's fixed 4:1
   clock ratio and no internal probe, so it would not see both directions of
   the ``ENABLE`` boundary move by the same cycle.
 - ECO 2's routed equivalence needs 12 threads to finish within its budget;
   at 8 or fewer it twice gave no answer.
-- ECO 2 is not released yet (release 1.4).
+- ECO 2 is released in release 1.4, commit 78b5a17, whose release run L11
+  gave SIGNOFF PASS (``release_1_4.rst``). A fresh clone's first run of it,
+  K4, failed there, since the Makefile did not build the synthesized netlist
+  that sign-off reads; 78b5a17 mends that.

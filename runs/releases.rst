@@ -10,11 +10,28 @@ run.
 Release 1.4
 -----------
 
-Release 1.4 is to add ECO 2 of the speed grade, signed off in run K3 on the
-layout of commit dcdc116 (``runs/eco2.rst``), to release 1.3's five
-configurations. It is not made yet: a fresh clone's ``make signoff`` of all
-six configurations, ``make handoff`` with ECO 2's views, and ECO 2's release
-run are still to be run, and ``runs/release_1_4.rst`` will record them.
+Release 1.4 is commit 78b5a17. It adds ECO 2 of the speed grade to release
+1.3's five configurations, which it rebuilds byte for byte. A fresh clone,
+made at commit 668e1e6, rebuilt the five released layouts with the hashes of
+``runs/release_hashes.sha256`` and ECO 2's with those of K3, and ``make
+signoff`` gave SIGNOFF PASS for the first five: S9, F7, E5, C4 and G4, each
+with the figures of the run before it on the same layout. ECO 2's run there,
+K4, failed on a missing synthesized netlist, which ECO 2's metal-only stage
+does not build and the Makefile did not ask for before the sign-off run;
+every other check of K4 passed. Commit 78b5a17 adds that prerequisite and
+changes nothing else, and in the same clone, moved to 78b5a17, ECO 2's
+sign-off rule ran again with the release bars: L11 gave SIGNOFF PASS with
+31 checks passed and K3's figures: setup +0.121 ns at 5.714 ns, hold +0.092
+ns, the frozen check 15 of 15, 0 cells added, removed, moved or resized, and
+34 nets rerouted. ``make handoff`` then wrote six sets of views, ECO 2's
+among them. ``runs/release_1_4.rst`` records the release with the DEF and
+GDS hashes of all six.
+
+ECO 2 was first signed off in run K3 (layout of commit dcdc116): SIGNOFF
+PASS with 30 checks passed, setup +0.121 ns at 5.714 ns, hold +0.092 ns,
+the frozen check of the grade's outline, ports, pins, pin order, placement,
+base layers, clock tree and Via3 to TopMetal2, 0 cells added, removed, moved
+or resized, and 34 nets rerouted. ``runs/eco2.rst`` records it.
 
 Release 1.3
 -----------
@@ -115,7 +132,8 @@ Unchecked in every release
 No sign-off ran the kit's extra DRC rules (the command leaves them out of a
 release of over 10,000 cells) or a density check, since the block carries no
 fill. Separate runs of the extra rules on the release layouts found no marker
-that the command counts:
+that the command counts, except on ECO 2's GDS, where X8 gave no answer (its
+extra rules' deck was ended by the kernel for want of memory):
 
 =====  =================  ===========  ===============================
 run    layout             wall time    record
@@ -125,10 +143,11 @@ X4     base               1 h 18 min   ``runs/release_1_2.rst``
 X5     ECO 1              1 h 22 min   ``runs/release_1_2.rst``
 X6     derivative         1 h 22 min   ``runs/release_1_2.rst``
 X7     speed grade        1 h 29 min   ``runs/speed_grade.rst``
+X8     ECO 2              no answer    ``runs/eco2.rst``, ``runs/release_1_4.rst``
 =====  =================  ===========  ===============================
 
-Each run's wells report holds 516 NW.b1 items, which the command does not
-count: PWell strips 1.66 µm wide between the n-well strips inside the two
+Each run's wells report, X8's too, holds 516 NW.b1 items, which the command
+does not count: PWell strips 1.66 µm wide between the n-well strips inside the two
 phase memories, which stand back to back on the centre line. They come from
 the black-box form in which the command checks the kit's memories, whose
 kept n-well strips have no tap and so read as separate nets. The same window
@@ -138,8 +157,8 @@ macros are black boxes to DRC and LVS.
 
 Of the RTL-to-layout equivalence's compare points, 1,852 of 56,729 (base,
 S5), 2,197 of 59,360 (final drop, F3), 2,198 of 59,360 (ECO 1, E2), 2,191 of
-59,360 (derivative, C1) and 1,571 of 63,132 (speed grade, G3) rest on random
-simulation rather than a proof.
+59,360 (derivative, C1), 1,571 of 63,132 (speed grade, G3) and 1,573 of
+63,135 (ECO 2, K3) rest on random simulation rather than a proof.
 
 Mutant survivors 94 and 99 hold a unit's clock gate open while the block is
 idle, which the testbench cannot see from the ports, and ``make

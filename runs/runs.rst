@@ -64,6 +64,14 @@ L10  7a17863  grade, release, PASS            +0.121  0.00   +0.092  0     0 / 0
 K1   0cc8485  ECO 2: GDS, flow's extraction   +0.190  0.00   +0.061  0     0          2.70  169k   eco2.rst
 K2   0cc8485  ECO 2, SIGNOFF FAIL (frozen)    +0.121  0.00   +0.092  0     0 / 0      2.70  169k   eco2.rst
 K3   dcdc116  ECO 2, SIGNOFF PASS             +0.121  0.00   +0.092  0     0 / 0      2.70  169k   eco2.rst
+X8   668e1e6  ECO 2, extra rules, no answer    n/a     n/a    n/a     n/a   n/a        n/a   n/a    eco2.rst
+S9   668e1e6  whole sign-off, SIGNOFF PASS    +0.460  0.00   +0.123  0     0 / 0      2.41  151k   release_1_4.rst
+F7   668e1e6  final drop, SIGNOFF PASS        +0.340  0.00   +0.097  0     0 / 0      2.60  167k   release_1_4.rst
+E5   668e1e6  ECO 1, SIGNOFF PASS             +0.029  0.00   +0.097  0     0 / 0      2.60  167k   release_1_4.rst
+C4   668e1e6  compact, SIGNOFF PASS           +0.415  0.00   +0.091  0     0 / 0      2.56  165k   release_1_4.rst
+G4   668e1e6  grade, SIGNOFF PASS             +0.121  0.00   +0.092  0     0 / 0      2.70  169k   release_1_4.rst
+K4   668e1e6  ECO 2, FAIL (no synth netlist)  +0.121  0.00   +0.092  0     0 / 0      2.70  169k   release_1_4.rst
+L11  78b5a17  ECO 2, release, PASS            +0.121  0.00   +0.092  0     0 / 0      2.70  169k   release_1_4.rst
 ===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
 
 In the sign-off runs the DRC column gives router markers and then the kit
@@ -98,5 +106,11 @@ are ``make signoff`` on a fresh clone of release 1.3, and L10 the grade's
 release run there. K1 is ECO 2's first stage on the grade's layout of release
 1.3, with the flow's extraction, and K2 its whole run, which failed the frozen
 check of Via3 to Metal5; K3 is the stage with the second connections and its
-whole run. B4, a repeat of the base's bench checks on the final bench, is
-described in ``final_drop.rst``.
+whole run. X8 ran the kit's extra DRC rules on K3's GDS and gave no answer:
+its first attempt stopped with its session, and the kernel ended the second
+for want of memory. S9, F7, E5, C4, G4 and K4 are ``make signoff`` on a fresh
+clone made at commit 668e1e6 for release 1.4; K4 failed only the checks that
+read ECO 2's synthesized netlist, which the Makefile did not build. L11 is
+ECO 2's sign-off rule with the release bars in the same clone at 78b5a17,
+which builds it. B4, a repeat of the base's bench checks on the final bench,
+is described in ``final_drop.rst``.
