@@ -380,7 +380,20 @@ CI_LOGS := build/ci
 # grade run side by side, each with its own build folder, and their logs are
 # printed whole once all have ended. ECO 2's layout follows the grade's in the
 # grade's job, and ECO 1's layout follows the final drop's at the end.
-check: check-model check-pin-table
+# The build folder's free space, ahead of everything else: CI's builds take
+# about 20 GB, and a stage that finds the disk full stops only minutes in.
+CHECK_DISK_GB ?= 30
+.PHONY: check-disk
+check-disk:
+	@mkdir -p build
+	@free_kb=$$(df -Pk build/. | awk 'NR == 2 {print $$4}'); \
+	  test -n "$$free_kb" || { echo "check-disk: no free space read for build/"; exit 1; }; \
+	  free_gb=$$((free_kb / 1048576)); \
+	  if [ "$$free_gb" -lt $(CHECK_DISK_GB) ]; then \
+	    echo "check-disk: $$free_gb GB free under build/, $(CHECK_DISK_GB) GB needed"; exit 1; \
+	  else echo "check-disk: $$free_gb GB free under build/, $(CHECK_DISK_GB) GB needed"; fi
+
+check: check-disk check-model check-pin-table
 	mkdir -p $(CI_LOGS)
 	$(MAKE) REVISION=rolloff_eco1 eco-source
 	$(MAKE) REVISION=rolloff_175_eco2 eco2-source
