@@ -27,6 +27,13 @@ K2   0cc8485  whole sign-off on K1's layout         SIGNOFF FAIL: frozen layers 
 K3   dcdc116  the stage, second connections,        routed, 0 markers; setup +0.190 ns,
               and whole sign-off                    hold +0.061 ns in the flow's
                                                     extraction; sign-off in the table below
+X8   668e1e6  drc alone with the kit's extra        no answer, twice: stopped with its
+              rules on K3's GDS, ``-j 2``           session, then ended by the kernel for
+                                                    want of memory
+X9   2b7048c  the same, alone on the machine        stopped after 2 h 4 min without an
+                                                    answer (below)
+X10  60a8ea5  the same with ``-j 4``, alone         drc passed, 3 of 3 items, 4,973 s; no
+                                                    marker that the command counts
 ===  =======  ====================================  ======================================
 
 K1 took 11 spares of clusters 32 and 33 and joined them to the nets nearest
@@ -234,6 +241,47 @@ where it must fail: it reads the old ``ID`` once, finds both starts while
 disabled left unflagged, and finds starts of the enabling write's sweep that
 are neither accepted nor flagged.
 
+The kit's extra DRC rules
+-------------------------
+
+The drc check with the kit's extra rules ran on K3's GDS (the GDS that
+release 1.4 rebuilt byte for byte, hash in ``release_hashes.sha256``) with
+``signoff run signoff/coypu_demod_rolloff_175_eco2_extra_rules.toml --only
+drc -j N`` and its own ``--out``, outside CI and ``make signoff``, three
+times:
+
+- X8, with ``-j 2`` at commit 668e1e6, ended twice without an answer. The
+  first attempt had not ended after two hours and stopped with the session
+  that ran it. The second, started again from the beginning beside release
+  1.4's ``make signoff``, was ended by the kernel for want of memory after
+  2 h 20 min (8,389 s), while the derivative's whole run C4 stood at its
+  peak: the extra rules' deck had grown to 13.4 GB, and the drc check
+  reported ``klayout exited with -9: no output`` for it (2 of 3 items
+  passed, the extra rules' item in error). X8 was set to be the first
+  process that the kernel ends, so the release runs went on unharmed
+  (``release_1_4.rst``).
+- X9, the same command alone on the machine at commit 2b7048c, was stopped
+  after 2 h 4 min. Its front, wells and back decks had ended within
+  half an hour, and the extra rules had run for 2 h 0 min at 14.5 GB. Its
+  command lines show why X8 and X9 took so long: with ``-j 2`` the drc check
+  ran the extra rules as the kit's one maximal deck, flat, on one core,
+  whereas with ``-j 4``, as in X6 and X7, it runs them in six parts, with
+  the short distance checks on tiles, four at a time.
+- X10, with ``-j 4`` alone on the machine at commit 60a8ea5 (the
+  configuration is that of c5f4c3c), passed in 1 h 23 min with no marker
+  that the command counts; its largest process took 8.0 GB:
+
+  .. code-block:: text
+
+     PASS  drc          3 of 3 items passed, 4973 s
+             note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+             note: density was not checked
+
+  Its wells report holds the same 516 NW.b1 items as X7's on the grade,
+  item for item, from the black-box form of the phase memories
+  (``release_1_2.rst`` gives the diagnosis), and the six parts of the extra
+  rules and the front and back decks hold none.
+
 Open
 ----
 
@@ -248,20 +296,9 @@ Open
   cycles, as in the grade.
 - The memories' clock lead stays 0.890 ns, 0.010 ns under the top of its
   window, since the tree is the grade's.
-- The kit's extra DRC rules are unchecked on ECO 2's GDS. Run X8
-  (``signoff run signoff/coypu_demod_rolloff_175_eco2_extra_rules.toml --only
-  drc -j 2``, the configuration of commit c5f4c3c, on K3's GDS) ended twice
-  without an answer. The first attempt had not ended after two hours, when
-  this record first landed, and stopped with the session that ran it. The
-  second, started again from the beginning beside release 1.4's ``make
-  signoff``, was ended by the kernel for want of memory after 2 h 20 min
-  (8,389 s), while the derivative's whole run C4 stood at its peak: the
-  extra rules' deck, which ran on one core, had grown to 13.4 GB, and the
-  drc check reported ``klayout exited with -9: no output`` for it (2 of 3
-  items passed, the extra rules' item in error). The run was set to be the
-  first that the kernel ends, so the release runs went on unharmed
-  (``release_1_4.rst``). X8 needs a machine to itself for about two hours.
-  Density is unchecked, and the SRAMs are black boxes to DRC and LVS.
+- Density is unchecked, and the SRAMs are black boxes to DRC and LVS.
+- The kit's extra DRC rules were checked on ECO 2's GDS only after its
+  release, by X10 (above); X8 and X9 gave no answer.
 - The new test times the enabling write from the register port's fixed 4:1
   clock ratio and no internal probe, so it would not see both directions of
   the ``ENABLE`` boundary move by the same cycle.

@@ -227,13 +227,23 @@ reported::
 So the extra rules are unchecked on ECO 2's GDS. ECO 2 changes Metal1 to
 Metal3, Via1 and Via2 on 34 nets of the grade's GDS, where X7 found no
 marker that the command counts; sign-off's main deck passed on ECO 2's
-merged layout in K3, K4 and L11. X8 needs the machine to itself for about two
-hours.
+merged layout in K3, K4 and L11.
+
+After this record first landed, run X9 ran the same command alone on the
+machine (commit 2b7048c) and was stopped after 2 h 4 min without an answer.
+Its command lines show that with ``-j 2`` the drc check runs the extra rules
+as the kit's one maximal deck, flat, on one core, and with ``-j 4`` in six
+parts, four at a time, as in X6 and X7. Run X10 then ran it with ``-j 4``
+alone on the machine (commit 60a8ea5, on the GDS of the hash above) and
+passed: 3 of 3 items in 4,973 s (1 h 23 min), no marker that the command
+counts, the same 516 NW.b1 items in the wells report as X7's on the grade,
+and a largest process of 8.0 GB. ``eco2.rst`` gives the report's lines.
 
 What failed or went unchecked
 -----------------------------
 
-- X8 (above): the kit's extra DRC rules on ECO 2's GDS gave no answer.
+- X8 (above): the kit's extra DRC rules on ECO 2's GDS gave no answer
+  within the release; X10 checked them after it.
 - The grade's and ECO 2's memory lead of 0.890 ns stands 0.010 ns under the
   top of its window of 0.7 to 0.9 ns.
 - Of the RTL-to-layout compare points in sign-off's equivalence check, the

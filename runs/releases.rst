@@ -132,8 +132,9 @@ Unchecked in every release
 No sign-off ran the kit's extra DRC rules (the command leaves them out of a
 release of over 10,000 cells) or a density check, since the block carries no
 fill. Separate runs of the extra rules on the release layouts found no marker
-that the command counts, except on ECO 2's GDS, where X8 gave no answer (its
-extra rules' deck was ended by the kernel for want of memory):
+that the command counts. On ECO 2's GDS, X8 and X9 gave no answer (the
+kernel ended X8 for want of memory, and X9 was stopped), and X10 passed after
+the release:
 
 =====  =================  ===========  ===============================
 run    layout             wall time    record
@@ -144,9 +145,11 @@ X5     ECO 1              1 h 22 min   ``runs/release_1_2.rst``
 X6     derivative         1 h 22 min   ``runs/release_1_2.rst``
 X7     speed grade        1 h 29 min   ``runs/speed_grade.rst``
 X8     ECO 2              no answer    ``runs/eco2.rst``, ``runs/release_1_4.rst``
+X9     ECO 2              stopped      ``runs/eco2.rst``, ``runs/release_1_4.rst``
+X10    ECO 2              1 h 23 min   ``runs/eco2.rst``, ``runs/release_1_4.rst``
 =====  =================  ===========  ===============================
 
-Each run's wells report, X8's too, holds 516 NW.b1 items, which the command
+Each run's wells report, X8's and X9's too, holds 516 NW.b1 items, which the command
 does not count: PWell strips 1.66 µm wide between the n-well strips inside the two
 phase memories, which stand back to back on the centre line. They come from
 the black-box form in which the command checks the kit's memories, whose

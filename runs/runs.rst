@@ -72,6 +72,8 @@ C4   668e1e6  compact, SIGNOFF PASS           +0.415  0.00   +0.091  0     0 / 0
 G4   668e1e6  grade, SIGNOFF PASS             +0.121  0.00   +0.092  0     0 / 0      2.70  169k   release_1_4.rst
 K4   668e1e6  ECO 2, FAIL (no synth netlist)  +0.121  0.00   +0.092  0     0 / 0      2.70  169k   release_1_4.rst
 L11  78b5a17  ECO 2, release, PASS            +0.121  0.00   +0.092  0     0 / 0      2.70  169k   release_1_4.rst
+X9   2b7048c  ECO 2, extra rules, stopped     n/a     n/a    n/a     n/a   n/a        n/a   n/a    eco2.rst
+X10  60a8ea5  ECO 2, extra rules, done        n/a     n/a    n/a     n/a   n/a / 0    n/a   n/a    eco2.rst
 ===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
 
 In the sign-off runs the DRC column gives router markers and then the kit
@@ -112,5 +114,7 @@ for want of memory. S9, F7, E5, C4, G4 and K4 are ``make signoff`` on a fresh
 clone made at commit 668e1e6 for release 1.4; K4 failed only the checks that
 read ECO 2's synthesized netlist, which the Makefile did not build. L11 is
 ECO 2's sign-off rule with the release bars in the same clone at 78b5a17,
-which builds it. B4, a repeat of the base's bench checks on the final bench,
+which builds it. X9 ran the extra rules on ECO 2's GDS again with
+``-j 2``, alone, and was stopped after 2 h 4 min; X10 ran them with ``-j 4``
+alone to the end. B4, a repeat of the base's bench checks on the final bench,
 is described in ``final_drop.rst``.

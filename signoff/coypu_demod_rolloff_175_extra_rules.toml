@@ -14,7 +14,10 @@ def = "build/coypu_demod_rolloff_175/6_final.def"
 gds = "build/coypu_demod_rolloff_175/6_final.gds"
 
 # The kit's extra DRC rules, for one drc run outside CI and make signoff:
-# signoff run signoff/coypu_demod_rolloff_175_extra_rules.toml --only drc --out build/signoff/coypu_demod_rolloff_175_extra_rules
+# signoff run signoff/coypu_demod_rolloff_175_extra_rules.toml --only drc -j 4 --out build/signoff/coypu_demod_rolloff_175_extra_rules
+# With -j 4 the drc check runs the extra rules in six parts, four at a time
+# (X6, X7, X10); with -j 2 it ran them as one deck on one core, which had not
+# ended after two hours (X8, X9).
 [decks]
 extra_rules = true
 
