@@ -223,8 +223,9 @@ A beat can set two rows at once, for example a misplaced start with
 ``in_valid`` = 0, which counts as a hole and as a misplaced start. Clearing
 ``CTRL.ENABLE`` never cuts an accepted A-line short. It stops new starts from
 being accepted, and holes and misplaced starts inside the last accepted A-line
-are still flagged. While the core is in reset every input is ignored, and after
-a core reset ``CTRL.ENABLE`` is 0.
+are still flagged. While the core is in reset every input is ignored, and the
+block samples the stream pins again from the third ``clk`` edge after ``rst_n``
+rises. After a core reset ``CTRL.ENABLE`` is 0.
 
 The ``START_DISABLED`` row holds for ECO 2 of the speed grade alone, so that
 a bring-up that enables the block late sees the A-lines that it lost. A start
@@ -269,12 +270,13 @@ side is in reset, and a request that is still held when that reset ends is
 taken afterwards.
 
 ``reg_ack`` is high at most 10 ``reg_clk`` cycles after the first cycle in
-which ``reg_req`` is high. The bound includes the wait for the previous
-transfer to clear the port and a granted table read. A core reset of minimum
-length during the transfer raises the bound to 13 cycles, and a longer core
-reset holds the access until it ends. No access waits for a memory cycle except
-a granted table read, so ``CTRL`` and ``STATUS`` can always be reached, also
-with A-lines back to back.
+which ``reg_req`` is high. For a request raised or held during a register-side
+reset, the bound counts from the first ``reg_clk`` cycle after ``reg_rst_n``
+rises. The bound includes the wait for the previous transfer to clear the port
+and a granted table read. A core reset of minimum length during the transfer
+raises the bound to 13 cycles, and a longer core reset holds the access until
+it ends. No access waits for a memory cycle except a granted table read, so
+``CTRL`` and ``STATUS`` can always be reached, also with A-lines back to back.
 
 The outcome of a reset during a transfer is given for every phase of the
 transfer in the *Coypu-DEMOD Specification*, section "Resets during a register
@@ -535,11 +537,15 @@ changed that, and the ``ID`` register tells the two apart.
 
 After a core reset ``STATUS`` reads 0x0000_0002. The settings in ``CTRL`` and
 ``FOLD`` apply to A-lines whose start is accepted after the write, while
-``CAL_ENABLE``, ``CAL_G`` and ``CAL_P`` act on the coefficients at once. The
-calibration loop and its formats are described in the *Coypu-DEMOD
+``CAL_ENABLE``, ``CAL_G`` and ``CAL_P`` act from the cycle after the access.
+The calibration loop and its formats are described in the *Coypu-DEMOD
 Specification*, section "Calibration loop".
 
-The ``STATUS`` bits that follow A-lines are defined as below.
+The ``STATUS`` bits that follow A-lines are defined as below. Each bit is a
+register and changes on the clock edge after the edge of its event: the edge
+that samples the accepted start at the pins, the edge of the unit's last memory
+read, the edge that puts the A-line's last beat on the roll-off unit's output,
+or the edge that puts it on the output pins.
 
 .. list-table::
    :header-rows: 1
@@ -580,7 +586,8 @@ form page 0 and words 128 to 255 page 1. The word formats are given in the
    * - 2
      - Phase memory 1 (lanes 2 and 3)
    * - 3
-     - None. Writes are ignored without an error, reads are refused.
+     - None. Writes are ignored without an error, also when the buffer is
+       full, and reads are refused.
 
 Posted writes
 -------------
@@ -591,8 +598,9 @@ write to ``TABLE_DATA_HI`` is acknowledged at once. If the one-word buffer is
 empty, the word enters it with its memory and word address, ``TABLE_BUSY``
 rises, and the word is committed in the first cycle in which the unit does not
 read that memory. If the buffer is full, the write is dropped and
-``ERROR.TABLE_DROP`` is set. With ``TABLE`` = 3 the write is ignored. ``WORD``
-increments in every case, so consecutive words need no new ``TABLE_ADDR``.
+``ERROR.TABLE_DROP`` is set. With ``TABLE`` = 3 the write is ignored without an
+error, also when the buffer is full. ``WORD`` increments in every case, so
+consecutive words need no new ``TABLE_ADDR``.
 
 The window and phase memories are read in every beat of an A-line, so with
 A-lines back to back a posted word waits. You load a page while the stream has
@@ -627,7 +635,7 @@ The table lists every place where requests meet on one address or resource.
      - The A-line reads go first. The word is committed in the first cycle in
        which the unit does not read that memory, and the beats read before that
        cycle see the old word.
-   * - A write to ``TABLE_DATA_HI`` and a full buffer
+   * - A write to ``TABLE_DATA_HI`` with ``TABLE`` 0 to 2 and a full buffer
      - The write is dropped, ``TABLE_DROP`` is set and ``WORD`` increments. A
        buffer that commits its word in the cycle of the write still counts as
        full.
@@ -658,9 +666,18 @@ The table lists every place where requests meet on one address or resource.
        the core cycle of the write
      - The start is not accepted. After ECO 2 of the speed grade alone, it
        sets ``START_DISABLED``.
-   * - A write of ``CAL_G`` or ``CAL_P`` and a loop update in the same cycle
-     - The write wins, that cycle's update is lost, and the loop continues
-       from the written value. ``CAL_ENABLE`` acts at once.
+   * - A write of ``CAL_G`` or ``CAL_P`` and the loop update of the cycle
+       after the access
+     - The write wins, that update is lost, and the loop continues from the
+       written value. The update of the access cycle is made. A change of
+       ``CAL_ENABLE`` applies from the update of the cycle after the access.
+   * - A read and an event that changes the register in the access cycle
+       (``ALINE_COUNT`` and an accepted start, ``COUNTS`` or ``ERROR`` and a
+       hole, ``CAL_G`` and a loop update)
+     - The read returns the value that the register holds in the access
+       cycle, before that cycle's events. In the speed grade and ECO 2 a read of
+       ``CAL_G`` or ``CAL_P`` returns the coefficient of the cycle before
+       (*Coypu-DEMOD Specification*, section "Speed grade").
    * - A write of 1 to an ``ERROR`` bit and a new error of that bit in the
        same cycle
      - The new error wins and the bit stays 1.

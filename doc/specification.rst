@@ -217,7 +217,9 @@ address is ``{page, n}``, with the page from tag bit 0 and *n* the beat. Bits
 [16k+15:16k] of a word hold the unsigned coefficient *w* of lane *k*, which
 weights sample 4n+k with the real value w/32768. Each component becomes
 ``z = sat16((y*w) >>> 11)``, a 16-bit signed value. The memory is read once in
-every beat of an A-line and is free in every other cycle.
+every beat of an A-line, on the first clock edge of the window unit, and is free
+in every other cycle. With a start on the pins in cycle *c* the reads fall in
+cycles *c* + 3 to *c* + 130.
 
 Transform
 ---------
@@ -353,7 +355,9 @@ coefficients are signed Q1.14 values.
      - Imaginary part of the coefficient for lane 2u+1
 
 Each depth sample becomes ``cmul(in, c)`` with the complex multiply of the
-transform. Both memories are read in every beat of an A-line.
+transform. Both memories are read in every beat of an A-line, on the second
+clock edge of the phase unit. With a start on the pins in cycle *c* the reads
+fall in cycles *c* + 293 to *c* + 420.
 
 Roll-off slot
 -------------
@@ -413,8 +417,9 @@ four-lane sum moves the coefficient by 2^-24, because the accumulator carries
 12 bits below the applied coefficient's LSB of 1/4096. A hole, or a beat
 outside an accepted A-line, contributes nothing. With ``CTRL.CAL_ENABLE`` = 0
 the accumulators hold. A write to ``CAL_G`` or ``CAL_P`` loads the accumulator
-with the written 10-bit value, sign-extended and shifted left by 12, and replaces that cycle's
-update, after which the loop continues from the written value.
+with the written 10-bit value, sign-extended and shifted left by 12, in the
+cycle after the access and replaces that cycle's update, after which the loop
+continues from the written value.
 
 For small errors the coefficient follows ``acc[n+1] = acc[n] - K acc[n-3]``,
 whose characteristic polynomial ``z^4 - z^3 + K`` is stable for
@@ -589,9 +594,9 @@ Resets during a register transfer
 
 A transfer passes the phases below. The core performs an access in the first
 cycle in which it sees the synchronized request with ``ack`` low and the core
-out of reset, so with the core running the second and third phases together
-last two to three ``clk`` cycles. The third phase lasts longer only while the core
-is in reset or busy with a granted table read.
+out of reset for one whole cycle, so with the core running the second and
+third phases together last two to three ``clk`` cycles. The third phase lasts
+longer only while the core is in reset or busy with a granted table read.
 
 .. list-table::
    :header-rows: 1
@@ -1166,11 +1171,12 @@ constraints bound the path into it to 4.714 ns to keep 1 ns whatever the
 phase of the two clocks. The read multiplexer is then an AND-OR of the
 registered selects, and it and every write have a whole ``clk`` period. The
 core side's read data follows the multiplexer until ``ack`` rises and holds
-from then on. A read of ``CAL_G`` or ``CAL_P`` returns the coefficient at the
-start of the access, which the ports cannot tell from the cycle after. The
-access is performed in the same cycle as in the other configurations, so the
-handshake, its bound of 10 ``reg_clk`` cycles (13 with a core reset) and the
-outcomes in "Resets during a register transfer" hold unchanged.
+from then on. A read of ``CAL_G`` or ``CAL_P`` returns the coefficient of the
+cycle before the access cycle, one cycle older than in the other
+configurations. The access is performed in the same cycle as in the other
+configurations, so the handshake, its bound of 10 ``reg_clk`` cycles (13 with
+a core reset) and the outcomes in "Resets during a register transfer" hold
+unchanged.
 
 Grade's layout
 --------------
