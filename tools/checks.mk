@@ -514,3 +514,27 @@ check-eco2-sees-change: $(RTL_LIST) $(RTL_FILES) $(ECO2_TEST) $(ECO_LIST) $(ECO2
 	  echo "CHECK-ECO2-SEES-CHANGE FAIL"; \
 	  exit 1; \
 	fi
+
+# Table port: a TABLE_DATA_HI write in the cycle after a commit
+# The test sweeps the write across each memory's commit cycle and passes only
+# with the simulator's exit 0, its own pass line last and no ERROR line, so a
+# build error or a run that stops early fails.
+TABLE_COMMIT_DIR      ?= $(BUILD)/table_commit
+TABLE_COMMIT_TEST     := tests/table_commit/table_commit_tb.sv
+TABLE_COMMIT_SIMULATE  = $(SIMULATE) --build-threads 4 $(1) $(TABLE_COMMIT_TEST) --top table_commit_tb
+
+.PHONY: check-table-commit
+
+check-table-commit: $(RTL_LIST) $(RTL_FILES) $(TABLE_COMMIT_TEST)
+	mkdir -p $(TABLE_COMMIT_DIR)
+	@echo "$@: the test on the RTL of $(RTL_LIST)"
+	@status=0; \
+	log=$(TABLE_COMMIT_DIR)/rtl.log; \
+	$(call TABLE_COMMIT_SIMULATE,$(RTL_FILES)) > $$log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] && tail -n 1 $$log | grep -q '^TABLE COMMIT PASS' && ! grep -q '^ERROR' $$log; then \
+	  tail -n 1 $$log; \
+	else \
+	  grep -E '^(ERROR|TABLE COMMIT FAIL)|error' $$log | head -5 || true; \
+	  echo "$@: the test did not pass on the RTL of $(RTL_LIST) (exit $$status), see $$log"; \
+	  exit 1; \
+	fi
