@@ -555,8 +555,17 @@ bypasses both synchronizers.
 
 A core reset returns every control flop of the core to its reset value. It
 clears the registers of the register map, the framer and every frame and start
-flag, so an A-line in flight is lost and ``out_valid`` falls at once. It empties
-the posted table buffer, and a pending word is lost. The stream is ignored
+flag, so an A-line in flight is lost and ``out_valid`` falls at once. The flops
+that drive the window and phase memories' enables, write enables and addresses
+(the posted buffer, the granted read, the window unit's frame, start, tag and
+beat count and the phase unit's read enable and address) have no asynchronous
+reset. They take the core reset through one flop, ``table_rst_n``, on the first
+clock edge after it is asserted, and are released one edge after the rest of
+the core, before the first access or memory read can reach them. So no macro
+input changes between clock edges, and a reset never writes a table word. The
+table requests drop from that first edge, and the posted buffer is emptied on
+the next, so a pending word is lost. Only a word whose memory write falls in
+the cycle in which the reset is asserted is still written, whole. The stream is ignored
 while the core is in reset, and afterwards until you set ``CTRL.ENABLE`` again.
 The core side of the bridge keeps its request synchronizer, ``ack`` and read
 data, which have no core reset.

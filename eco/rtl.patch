@@ -1,6 +1,6 @@
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
-@@ -73,7 +73,11 @@
+@@ -74,7 +74,11 @@
    localparam logic [7:0] ADDR_TABLE_DATA_HI = 8'h30;
    localparam logic [1:0] ADDR_ROLLOFF_CURVE = 2'b01;
  
@@ -13,7 +13,7 @@
    localparam logic [31:0] BUSY_CODE = 32'hBAD0_BAD0;
  
    localparam logic [1:0] TABLE_WINDOW = 2'd0;
-@@ -165,7 +169,7 @@
+@@ -169,7 +173,7 @@
  
      always_ff @(posedge clk or negedge rst_n) begin
        if (!rst_n) begin

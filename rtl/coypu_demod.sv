@@ -43,7 +43,10 @@ module coypu_demod
   localparam int IN_W = 12 * LANES;
   localparam int OUT_W = 16 * LANES;
 
+  // verilator lint_off SYNCASYNCNET
   logic             core_rst_n;
+  // verilator lint_on SYNCASYNCNET
+  logic             table_rst_n;
   logic             port_rst_n;
 
   logic             pin_valid;
@@ -159,6 +162,16 @@ module coypu_demod
     .rst_n_out (port_rst_n)
   );
 
+  // Table port reset
+  // The flops that drive the table memories' enables, write enables and
+  // addresses are reset through this flop, on clock edges alone, so that a
+  // reset reaching them at different times cannot write a half-cleared word.
+  // It releases on the edge after the core reset, ahead of the first access
+  // and of the first window read.
+  always_ff @(posedge clk) begin
+    table_rst_n <= core_rst_n;
+  end
+
   // Input register
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -204,6 +217,7 @@ module coypu_demod
   iq_correct u_iq (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .table_rst_n (table_rst_n),
     .scan_en     (scan_en),
     .x_i         (x_i),
     .x_q         (x_q),
@@ -225,8 +239,9 @@ module coypu_demod
   );
 
   window_mult u_window (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .table_rst_n (table_rst_n),
     .scan_en    (scan_en),
     .y_i        (y_i),
     .y_q        (y_q),
@@ -282,8 +297,9 @@ module coypu_demod
   );
 
   phase_correct u_phase (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .table_rst_n (table_rst_n),
     .scan_en    (scan_en),
     .u_i        (u_i),
     .u_q        (u_q),
@@ -404,6 +420,7 @@ module coypu_demod
   reg_file u_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .table_rst_n       (table_rst_n),
     .acc_valid         (acc_valid),
     .acc_write         (acc_write),
     .acc_addr          (acc_addr),

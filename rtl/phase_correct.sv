@@ -3,6 +3,7 @@
 module phase_correct (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
   input  logic        scan_en,
   input  logic [63:0] u_i,
   input  logic [63:0] u_q,
@@ -51,8 +52,6 @@ module phase_correct (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= '0;
-      read_enable <= 1'b0;
-      read_addr <= '0;
       read_last <= 1'b0;
       done <= 1'b0;
       done_page <= 1'b0;
@@ -60,13 +59,23 @@ module phase_correct (
       if (u_frame) begin
         beat_count <= beat + 7'd1;
       end
-      read_enable <= u_frame;
-      read_addr <= {u_tag[1], beat};
       read_last <= u_frame & (beat == 7'd127);
       done <= read_enable & read_last;
       if (read_enable & read_last) begin
         done_page <= read_addr[7];
       end
+    end
+  end
+
+  // Drive the macros' read enable and address from flops on the table
+  // port's reset, which acts on clock edges only
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
+      read_enable <= 1'b0;
+      read_addr <= '0;
+    end else begin
+      read_enable <= u_frame;
+      read_addr <= {u_tag[1], beat};
     end
   end
 

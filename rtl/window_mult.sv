@@ -3,6 +3,7 @@
 module window_mult (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
   input  logic        scan_en,
   input  logic [47:0] y_i,
   input  logic [47:0] y_q,
@@ -59,10 +60,11 @@ module window_mult (
   endfunction
 
   // Count the beats of the A-line
+  // The count addresses the memory, so it takes the table port's reset.
   assign beat = y_start ? 7'd0 : beat_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
       beat_next <= '0;
     end else begin
       beat_next <= y_frame ? beat + 7'd1 : 7'd0;

@@ -1,6 +1,6 @@
 --- a/rtl/coypu_demod.sv
 +++ b/rtl/coypu_demod.sv
-@@ -60,6 +60,7 @@
+@@ -63,6 +63,7 @@
    logic             accept;
    logic             hole;
    logic             start_in_aline;
@@ -8,7 +8,7 @@
    logic             stray_beat;
  
    logic [IN_W-1:0]  y_i;
-@@ -197,7 +198,8 @@
+@@ -210,7 +211,8 @@
      .accept         (accept),
      .hole           (hole),
      .start_in_aline (start_in_aline),
@@ -18,7 +18,7 @@
    );
  
    // Data path
-@@ -426,6 +428,7 @@
+@@ -443,6 +445,7 @@
      .hole              (hole),
      .start_in_aline    (start_in_aline),
      .stray_beat        (stray_beat),
@@ -28,7 +28,7 @@
      .phase_page_in_use (phase_page_in_use),
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
-@@ -35,6 +35,7 @@
+@@ -36,6 +36,7 @@
    input  logic        hole,
    input  logic        start_in_aline,
    input  logic        stray_beat,
@@ -36,7 +36,7 @@
  
    // Occupancy
    input  logic        idle,
-@@ -74,8 +75,9 @@
+@@ -75,8 +76,9 @@
    localparam logic [1:0] ADDR_ROLLOFF_CURVE = 2'b01;
  
    // ECO 1 of the final drop: bit 1 of the ID shows that the roll-off curve
@@ -48,7 +48,7 @@
    // Each ROLLOFF_CURVE register resets to BASE = 16384 (1.0) and SLOPE = 0
    localparam logic [31:0] CURVE_RESET = 32'h0000_4000;
    localparam logic [31:0] BUSY_CODE = 32'hBAD0_BAD0;
-@@ -104,8 +106,8 @@
+@@ -105,8 +107,8 @@
    logic        finish_phase;
    logic [31:0] read_mux;
  
@@ -59,9 +59,9 @@
    logic [15:0] hole_count;
    logic [15:0] start_count;
    logic [31:0] aline_count;
-@@ -272,12 +274,14 @@
+@@ -276,12 +278,14 @@
    assign error_set[1] = hole;
-   assign error_set[2] = table_post && buffer_valid;
+   assign error_set[2] = table_post && !buffer_free;
    assign error_set[3] = stray_beat;
 +  // ECO 2: set in the framer's cycle of the start, as bits 0 to 3 are
 +  assign error_set[4] = start_disabled;
@@ -75,10 +75,10 @@
      end else begin
        error <= error | error_set;
      end
-@@ -444,7 +448,7 @@
+@@ -460,7 +464,7 @@
                    | ({32{select_ctrl}} & {27'd0, rolloff_enable, phase_page, win_page, cal_enable, ctrl_enable})
                    | ({32{select_fold}} & {23'd0, fold_offset})
-                   | ({32{select_status}} & {25'd0, rolloff_in_use, phase_page_in_use, win_page_in_use, idle, buffer_valid})
+                   | ({32{select_status}} & {25'd0, rolloff_in_use, phase_page_in_use, win_page_in_use, idle, table_busy})
 -                  | ({32{select_error}} & {28'd0, error})
 +                  | ({32{select_error}} & {27'd0, error})
                    | ({32{select_counts}} & {start_count, hole_count})

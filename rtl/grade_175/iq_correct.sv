@@ -3,6 +3,7 @@
 module iq_correct (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
   input  logic        scan_en,
   input  logic [47:0] x_i,
   input  logic [47:0] x_q,
@@ -62,27 +63,35 @@ module iq_correct (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_x <= 1'b0;
-      y_frame <= 1'b0;
       frame_err <= 1'b0;
       sample_x <= 1'b0;
       sample_y <= 1'b0;
       sample_err <= 1'b0;
       sample_sum <= 1'b0;
       start_x <= 1'b0;
-      y_start <= 1'b0;
       tag_x <= '0;
-      y_tag <= '0;
     end else begin
       frame_x <= x_frame;
-      y_frame <= frame_x;
       frame_err <= y_frame;
       sample_x <= x_sample;
       sample_y <= sample_x;
       sample_err <= sample_y;
       sample_sum <= sample_err;
       start_x <= x_start;
-      y_start <= start_x;
       tag_x <= x_tag;
+    end
+  end
+
+  // Hand frame, start and tag to the window unit from flops on the table
+  // port's reset, since they address the window memory
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
+      y_frame <= 1'b0;
+      y_start <= 1'b0;
+      y_tag <= '0;
+    end else begin
+      y_frame <= frame_x;
+      y_start <= start_x;
       y_tag <= tag_x;
     end
   end

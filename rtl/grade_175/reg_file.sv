@@ -5,6 +5,7 @@ module reg_file
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
 
   // Access from the bridge
   input  logic        acc_valid,
@@ -121,6 +122,9 @@ module reg_file
   logic [7:0]  buffer_word;
   logic [63:0] buffer_data;
   logic        buffer_commit;
+  logic        buffer_free;
+  logic        buffer_load;
+  logic        table_busy;
   logic        port_request;
   logic        win_grant_seen;
   logic        phase_grant_seen;
@@ -270,7 +274,7 @@ module reg_file
   // Sticky errors, cleared by writing 1
   assign error_set[0] = start_in_aline;
   assign error_set[1] = hole;
-  assign error_set[2] = table_post && buffer_valid;
+  assign error_set[2] = table_post && !buffer_free;
   assign error_set[3] = stray_beat;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -337,12 +341,21 @@ module reg_file
   end
 
   // Posted write buffer
+  // The grants come registered, so a word leaves the buffer in the cycle
+  // after its memory write, and a post in that cycle finds it free.
   assign buffer_commit = buffer_valid && ((buffer_table == TABLE_WINDOW) ? win_grant_seen : phase_grant_seen);
+  assign buffer_free = !buffer_valid || buffer_commit;
+  assign buffer_load = table_post && buffer_free;
+  assign table_busy = buffer_valid && !buffer_commit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Reset the table port on clock edges
+  // These flops drive the memories' enables, write enables and addresses.
+  // An asynchronous clear reaches them at different times, and a macro edge
+  // inside that spread could write a half-cleared word.
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
       buffer_valid <= 1'b0;
-    end else if (table_post && !buffer_valid) begin
+    end else if (buffer_load) begin
       buffer_valid <= 1'b1;
     end else if (buffer_commit) begin
       buffer_valid <= 1'b0;
@@ -351,25 +364,25 @@ module reg_file
 
   // Hold the port address and memory, also for a granted read once the
   // buffer is empty, so that the table ports leave straight from flops
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
       buffer_table <= TABLE_WINDOW;
       buffer_word <= '0;
-    end else if ((table_post && !buffer_valid) || ((read_state == READ_DRAIN) && !buffer_valid)) begin
+    end else if (buffer_load || ((read_state == READ_DRAIN) && !buffer_valid)) begin
       buffer_table <= table_select;
       buffer_word <= table_word;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (table_post && !buffer_valid) begin
+    if (buffer_load) begin
       buffer_data <= {access_wdata, data_low};
     end
   end
 
   // Granted table read
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
       read_state <= READ_IDLE;
     end else begin
       case (read_state)
@@ -418,7 +431,9 @@ module reg_file
   assign read_finish = finish_window || finish_phase;
 
   // Drive the table ports
-  assign port_request = buffer_valid || (read_state == READ_REQUEST);
+  // The requests drop from the first edge of a core reset, so a word that
+  // is still waiting then is lost.
+  assign port_request = (buffer_valid || (read_state == READ_REQUEST)) && table_rst_n;
   assign tbl_write = buffer_valid;
   assign tbl_addr = buffer_word;
   assign tbl_wdata = buffer_data;
@@ -427,15 +442,16 @@ module reg_file
   assign phase_tbl_sel = (buffer_table == TABLE_PHASE1);
 
   // The grants are registered because the phase memories sit at the far
-  // end of the block. The request then stays up one cycle longer, and a
-  // second grant in that cycle only repeats the same access.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // end of the block. The request then stays up one cycle longer, and the
+  // second grant in that cycle only repeats the same access, so it is not
+  // counted again.
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
       win_grant_seen <= 1'b0;
       phase_grant_seen <= 1'b0;
     end else begin
-      win_grant_seen <= win_tbl_req && win_tbl_grant;
-      phase_grant_seen <= phase_tbl_req && phase_tbl_grant;
+      win_grant_seen <= win_tbl_req && win_tbl_grant && !win_grant_seen;
+      phase_grant_seen <= phase_tbl_req && phase_tbl_grant && !phase_grant_seen;
     end
   end
 
@@ -443,7 +459,7 @@ module reg_file
   assign read_mux = ({32{select_id}} & ID_VALUE)
                   | ({32{select_ctrl}} & {27'd0, rolloff_enable, phase_page, win_page, cal_enable, ctrl_enable})
                   | ({32{select_fold}} & {23'd0, fold_offset})
-                  | ({32{select_status}} & {25'd0, rolloff_in_use, phase_page_in_use, win_page_in_use, idle, buffer_valid})
+                  | ({32{select_status}} & {25'd0, rolloff_in_use, phase_page_in_use, win_page_in_use, idle, table_busy})
                   | ({32{select_error}} & {28'd0, error})
                   | ({32{select_counts}} & {start_count, hole_count})
                   | ({32{select_aline_count}} & aline_count)
