@@ -3,11 +3,12 @@
 DESIGN    := coypu_demod
 
 # Revision: base, rolloff for the final drop, rolloff_eco1 for the final
-# drop after ECO 1, rolloff_compact for ECO 1's netlist laid out afresh in
-# the compact derivative's smaller die, or rolloff_175 for the 175 MHz speed
+# drop after ECO 1, rolloff_compact for ECO 1's netlist laid out in the
+# compact derivative's smaller die, or rolloff_175 for the 175 MHz speed
 # grade of ECO 1's function in the final drop's outline, or rolloff_175_eco2
-# for the speed grade after ECO 2, a metal-only change. Each has its own
-# sign-off configuration, bench description and build folder.
+# for the speed grade after ECO 2. Each has its own sign-off configuration,
+# bench description and build folder, and each is laid out from its own
+# synthesis.
 REVISION  ?= base
 CONFIG    := $(if $(filter base,$(REVISION)),$(DESIGN),$(DESIGN)_$(REVISION))
 DESIGN_JSON := $(if $(filter base,$(REVISION)),design.json,design_$(REVISION).json)
@@ -26,25 +27,22 @@ XCHECK_BENCH := $(ECO_SRC)/tests/xcheck/xcheck_tb.sv
 RTL_LIST  := $(ECO_LIST)
 endif
 ifeq ($(REVISION),rolloff_eco1)
-# ECO 1 changes the final drop's routed database
+# ECO 1's netlist is laid out in the final drop's floorplan
 ECO       := 1
 export FLOW_REVISION := rolloff
 export FLOW_BUILD_DIR := $(CURDIR)/build/$(CONFIG)
 else ifeq ($(REVISION),rolloff_compact)
 # The derivative runs every layout stage on ECO 1's netlist
-ECO       :=
 export FLOW_REVISION := rolloff_compact
 export FLOW_NETLIST := $(CURDIR)/build/$(ECO_CONFIG)/synth/$(DESIGN).v
 else ifeq ($(REVISION),rolloff_175)
 # The speed grade is synthesized from its own file list and constraints, and
-# laid out afresh in the final drop's floorplan
-ECO       :=
+# laid out in the final drop's floorplan
 RTL_LIST  := rtl/files_rolloff_175.f
 export FLOW_REVISION := rolloff_175
 else ifeq ($(REVISION),rolloff_175_eco2)
-# ECO 2 patches a copy of the speed grade's sources, and changes the grade's
-# routed database of release 1.3 in metal alone
-ECO       :=
+# ECO 2 patches a copy of the speed grade's sources, and its netlist is laid
+# out in the grade's floorplan
 ECO2      := 1
 ECO2_SRC  := build/$(DESIGN)_rolloff_175_eco2/src
 ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
@@ -53,11 +51,11 @@ RTL_DIR   := $(ECO2_SRC)/rtl
 RTL_LIST  := $(ECO2_LIST)
 XCHECK_BENCH := $(ECO2_SRC)/tests/xcheck/xcheck_tb.sv
 export FLOW_REVISION := rolloff_175
+export FLOW_BUILD_DIR := $(CURDIR)/build/$(CONFIG)
 # The proof of ECO 2's synthesis against its RTL gave no answer within an
 # hour twice with 8 threads or fewer, and passed in 8 minutes with 12
 EQUIVALENCE_THREADS := 12
 else
-ECO       :=
 RTL_DIR   := rtl
 RTL_LIST  := rtl/files_$(REVISION).f
 export FLOW_REVISION := $(REVISION)
@@ -66,9 +64,10 @@ FUNC_SDC  := constraints/$(DESIGN)$(if $(filter rolloff_175 rolloff_175_eco2,$(R
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 THREADS   := 8
 
-# Spare cells that ECO 2 uses, which the spare cell page marks, so that no
-# later change takes them
-SPARES_USED := eco/eco2/spares.txt
+# Spare cells that a metal-only change uses, which the spare cell page marks,
+# so that no later change takes them: none in the layouts of the grade and
+# ECO 2 in hand
+SPARES_USED :=
 
 # Kit views at the slow corner
 PDK_ROOT  ?= /opt/pdk
@@ -110,10 +109,16 @@ RTL_FILES  = $(shell sed -e 's/#.*//' $(RTL_LIST) 2>/dev/null)
 # The patched copy of ECO 1: the released sources, then each patch of eco/
 # in turn. Its file list names the copy's RTL. The copy is built aside and
 # only files whose content changed are replaced, so that a change to a test
-# patch does not start synthesis again.
+# patch does not start synthesis again. A stamp beside the copy records the
+# build, so that a source newer than the copy's unchanged files does not
+# build it again in every make.
 ifneq ($(ECO_SRC),)
 ECO_SOURCES := rtl/files_rolloff.f $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/* tests/xcheck/*)
-$(ECO_LIST): $(ECO_PATCHES) $(ECO_SOURCES)
+ECO_STAMP := $(ECO_SRC).built
+$(ECO_LIST): $(ECO_STAMP)
+	test -f $@
+
+$(ECO_STAMP): $(ECO_PATCHES) $(ECO_SOURCES)
 	test -n "$(ECO_PATCHES)"
 	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new/tests $(ECO_SRC)
@@ -123,9 +128,10 @@ $(ECO_LIST): $(ECO_PATCHES) $(ECO_SOURCES)
 	  echo "eco: applying $$patch"; \
 	  patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch; \
 	done
-	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/files_rolloff.f > $(ECO_SRC).new/$(notdir $@)
+	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/files_rolloff.f > $(ECO_SRC).new/$(notdir $(ECO_LIST))
 	rsync -rc --delete --exclude '__pycache__' $(ECO_SRC).new/ $(ECO_SRC)/
 	rm -rf $(ECO_SRC).new
+	touch $@
 
 ifeq ($(ECO2),)
 $(XCHECK_BENCH): $(ECO_LIST)
@@ -143,7 +149,11 @@ endif
 # the copy's RTL in the grade's order.
 ifneq ($(ECO2),)
 ECO2_SOURCES := rtl/files_rolloff_175.f $(wildcard rtl/grade_175/*.sv)
-$(ECO2_LIST): $(ECO_LIST) $(ECO2_PATCHES) $(ECO2_SOURCES)
+ECO2_STAMP := $(ECO2_SRC).built
+$(ECO2_LIST): $(ECO2_STAMP)
+	test -f $@
+
+$(ECO2_STAMP): $(ECO_STAMP) $(ECO2_PATCHES) $(ECO2_SOURCES)
 	test -n "$(ECO2_PATCHES)"
 	rm -rf $(ECO2_SRC).new
 	mkdir -p $(ECO2_SRC).new $(ECO2_SRC)
@@ -153,9 +163,10 @@ $(ECO2_LIST): $(ECO_LIST) $(ECO2_PATCHES) $(ECO2_SOURCES)
 	  echo "eco2: applying $$patch"; \
 	  patch -s -p1 --no-backup-if-mismatch -d $(ECO2_SRC).new < $$patch; \
 	done
-	sed -e 's/#.*//' -e '/^ *$$/d' -e 's|^.*/|$(ECO2_SRC)/rtl/|' rtl/files_rolloff_175.f > $(ECO2_SRC).new/$(notdir $@)
+	sed -e 's/#.*//' -e '/^ *$$/d' -e 's|^.*/|$(ECO2_SRC)/rtl/|' rtl/files_rolloff_175.f > $(ECO2_SRC).new/$(notdir $(ECO2_LIST))
 	rsync -rc --delete --exclude '__pycache__' $(ECO2_SRC).new/ $(ECO2_SRC)/
 	rm -rf $(ECO2_SRC).new
+	touch $@
 
 $(XCHECK_BENCH) $(filter $(ECO2_SRC)/%,$(RTL_FILES)): $(ECO2_LIST)
 	test -f $@
@@ -205,12 +216,11 @@ equivalence: $(NETLIST)
 LAYOUT      := $(BUILD)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl \
                $(if $(filter rolloff_compact,$(REVISION)),flow/settings_compact.tcl) \
-               $(if $(filter rolloff_175,$(REVISION)),flow/settings_175.tcl)
+               $(if $(filter rolloff_175 rolloff_175_eco2,$(REVISION)),flow/settings_175.tcl)
 CTS_COMMON  := $(FLOW_COMMON) flow/corners.tcl
 
 .PHONY: floorplan place cts route finish gds picture views check-floorplan early
 
-ifeq ($(ECO)$(ECO2),)
 $(LAYOUT)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(FUNC_SDC)
 	mkdir -p $(LAYOUT)/logs
 	$(PNR) -log $(LAYOUT)/logs/1_floorplan.log flow/floorplan.tcl
@@ -222,7 +232,7 @@ $(LAYOUT)/3_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(LAYOUT)/2_scan_swap.odb
 	$(PNR) -log $(LAYOUT)/logs/3_pdn.log flow/pdn.tcl
 
 $(LAYOUT)/4_place.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(LAYOUT)/3_pdn.odb \
-                       $(if $(filter rolloff_175,$(REVISION)),flow/spares.tcl)
+                       $(if $(filter rolloff_175 rolloff_175_eco2,$(REVISION)),flow/spares.tcl)
 	$(PNR) -log $(LAYOUT)/logs/4_place.log flow/place.tcl
 
 $(LAYOUT)/4_cts.odb: flow/cts.tcl tools/cts_hook.tcl $(CTS_COMMON) $(FUNC_SDC) $(LAYOUT)/4_place.odb
@@ -233,59 +243,12 @@ $(LAYOUT)/5_2_route.odb: flow/route.tcl $(CTS_COMMON) $(LAYOUT)/4_cts.odb
 
 $(LAYOUT)/5_3_fill.odb: flow/fill.tcl $(CTS_COMMON) $(LAYOUT)/5_2_route.odb
 	$(PNR) -log $(LAYOUT)/logs/5_3_fill.log flow/fill.tcl
-else ifneq ($(ECO2),)
-# ECO 2 takes the speed grade's routed database of release 1.3 ('make
-# REVISION=rolloff_175 gds' builds it), joins spare cells by the committed
-# connections, routes those nets alone in Metal1 to Metal3 with every other
-# net held, splices the routes into the patched DEF and finishes. No stage
-# repairs, places or fills, so the cells stay as they were.
-ECO2_START := build/$(DESIGN)_rolloff_175
-ECO2_SPARES := $(SPARES_USED)
-ECO2_CONNECTIONS := eco/eco2/connections.tcl
-export FLOW_BUILD_DIR := $(CURDIR)/$(BUILD)
 
-$(LAYOUT)/5_3_eco2_edit.def: flow/eco2.tcl flow/eco2_common.tcl $(CTS_COMMON) $(ECO2_SPARES) $(ECO2_CONNECTIONS) \
-                             $(ECO2_START)/6_final.odb
-	mkdir -p $(LAYOUT)/logs
-	ECO2_START_ODB=$(ECO2_START)/6_final.odb ECO2_SPARES=$(ECO2_SPARES) ECO2_CONNECTIONS=$(ECO2_CONNECTIONS) \
-	  $(PNR) -log $(LAYOUT)/logs/5_3_eco2_edit.log flow/eco2.tcl
-
-$(LAYOUT)/5_3_eco2_route.def: flow/eco2_route.tcl $(FLOW_COMMON) $(LAYOUT)/5_3_eco2_edit.def
-	$(PNR) -log $(LAYOUT)/logs/5_3_eco2_route.log flow/eco2_route.tcl
-
-$(LAYOUT)/5_3_eco2.def: scripts/splice_def.py $(LAYOUT)/5_3_eco2_route.def $(ECO2_START)/6_final.def
-	python3 scripts/splice_def.py --start $(ECO2_START)/6_final.def --edit $(LAYOUT)/5_3_eco2_edit.def \
-	  --route $(LAYOUT)/5_3_eco2_route.def --nets $(LAYOUT)/eco2/nets.txt --taps $(LAYOUT)/eco2/taps.txt --out $@ \
-	  2>&1 | tee $(LAYOUT)/logs/5_3_eco2_splice.log
-
-$(LAYOUT)/6_final.def: flow/eco2_finish.tcl flow/eco2_common.tcl $(CTS_COMMON) $(LAYOUT)/5_3_eco2.def
-	ECO2_SPARES=$(ECO2_SPARES) $(PNR) -log $(LAYOUT)/logs/6_final.log flow/eco2_finish.tcl
-else
-# ECO 1 takes the final drop's routed database of release 1.0 ('make
-# REVISION=rolloff gds' builds it) to a routed and filled database of its own,
-# which the timing ECO and the finish stage then take as any revision's
-ECO_START := build/$(DESIGN)_rolloff
-ECO_CHANGES := $(LAYOUT)/eco1/changes.tcl
-
-$(ECO_CHANGES): scripts/eco_patch.py $(NETLIST) $(ECO_START)/6_final.v
-	mkdir -p $(dir $@)
-	python3 scripts/eco_patch.py --start $(ECO_START)/6_final.v --netlist $(NETLIST) \
-	  --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --prefix eco1_ --out $@ --report $(LAYOUT)/eco1/cone.txt
-
-$(LAYOUT)/5_3_fill.odb: flow/eco1.tcl $(CTS_COMMON) $(ECO_CHANGES) $(ECO_START)/6_final.odb
-	mkdir -p $(LAYOUT)/logs
-	ECO_START_ODB=$(ECO_START)/6_final.odb ECO_CHANGES=$(ECO_CHANGES) \
-	  $(PNR) -log $(LAYOUT)/logs/5_3_eco1.log flow/eco1.tcl
-endif
-
-ifeq ($(ECO2),)
 $(LAYOUT)/5_4_eco.odb: flow/eco.tcl $(CTS_COMMON) $(LAYOUT)/5_3_fill.odb
 	$(PNR) -log $(LAYOUT)/logs/5_4_eco.log flow/eco.tcl
 
 $(LAYOUT)/6_final.def: flow/finish.tcl $(CTS_COMMON) $(LAYOUT)/5_4_eco.odb
 	$(PNR) -log $(LAYOUT)/logs/6_final.log flow/finish.tcl
-endif
 
 $(LAYOUT)/6_final.gds: scripts/merge_gds.py $(LAYOUT)/6_final.def
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(LAYOUT)/6_final.def \
@@ -320,51 +283,28 @@ cts: $(LAYOUT)/4_cts.odb
 route: $(LAYOUT)/5_2_route.odb
 finish: $(LAYOUT)/6_final.def
 gds: $(LAYOUT)/6_final.gds
-picture: $(if $(ECO)$(ECO2),,$(LAYOUT)/4_place.png) $(LAYOUT)/6_final.png $(if $(ECO2),$(LAYOUT)/6_final_eco2.png)
+picture: $(LAYOUT)/4_place.png $(LAYOUT)/6_final.png
 
-# ECO 2's changed area, its wiring and used spares highlighted
-$(LAYOUT)/6_final_eco2.png: scripts/eco_picture.py $(LAYOUT)/6_final.gds $(SPARES_USED)
-	$(PYTHON_EXE) scripts/eco_picture.py $(LAYOUT)/6_final.gds --def $(LAYOUT)/6_final.def \
-	  --start $(ECO2_START)/6_final.def --nets $(LAYOUT)/eco2/nets.txt --taps $(LAYOUT)/eco2/taps.txt \
-	  --spares $(SPARES_USED) --lef $(word 2,$(FLOW_LEFS)) \
-	  --layers $(KIT_TECH)/sg13g2.lyp --width 500 --out $@
-
-# Floorplan and scan targets, entering placement and placed. ECO 1 and
-# ECO 2 keep the placement that they start from, so their routed layouts are
-# checked, ECO 2's with its used spares excused from the spare ties.
-ifneq ($(ECO2),)
-check-floorplan: $(LAYOUT)/6_final.def $(ECO2_SPARES)
-	CHECK_DEF=$(LAYOUT)/6_final.def CHECK_USED_SPARES=$(ECO2_SPARES) $(OPENROAD) scripts/check_floorplan.tcl
-else ifeq ($(ECO),)
+# Floorplan and scan targets, entering placement and placed
 check-floorplan: $(LAYOUT)/4_place.odb
 	CHECK_DEF=$(LAYOUT)/3_pdn.def $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_DEF=$(LAYOUT)/4_place.def $(OPENROAD) scripts/check_floorplan.tcl
-else
-check-floorplan: $(LAYOUT)/6_final.def
-	CHECK_DEF=$(LAYOUT)/6_final.def $(OPENROAD) scripts/check_floorplan.tcl
-endif
 
 # Spare cell section of the integration notes, from the speed grade's placed layout
 .PHONY: spare-table
 spare-table: $(LAYOUT)/spare_cells.rst
 
 $(LAYOUT)/spare_cells.rst: $(LAYOUT)/4_place.odb scripts/spare_table.py $(SPARES_USED)
-	python3 scripts/spare_table.py $(LAYOUT)/4_place.def --lef $(FLOW_LEFS) --used $(SPARES_USED) --out $@
+	python3 scripts/spare_table.py $(LAYOUT)/4_place.def --lef $(FLOW_LEFS) $(if $(SPARES_USED),--used $(SPARES_USED)) --out $@
 
 # The committed page against the placed layout in hand
 .PHONY: check-spare-table
 check-spare-table: $(LAYOUT)/spare_cells.rst
 	diff -q doc/spare_cells.rst $(LAYOUT)/spare_cells.rst
 
-# Constraints and taps on the placed layout, or on ECO 2's routed layout,
-# which it places no cell of
-ifneq ($(ECO2),)
-early: $(LAYOUT)/6_final.def
-	$(SIGNOFF) --early $(LAYOUT)/6_final.def --out $(CI_OUT)/early
-else
+# Constraints and taps on the placed layout
 early: $(LAYOUT)/4_place.odb
 	$(SIGNOFF) --early $(LAYOUT)/4_place.def
-endif
 
 include tools/checks.mk
 
@@ -376,10 +316,10 @@ include tools/checks.mk
 CI_OUT := build/signoff/ci_$(CONFIG)
 CI_LOGS := build/ci
 
-# Both revisions, ECO 1's and ECO 2's function checks, the derivative and the
-# grade run side by side, each with its own build folder, and their logs are
-# printed whole once all have ended. ECO 2's layout follows the grade's in the
-# grade's job, and ECO 1's layout follows the final drop's at the end.
+# Every configuration's function checks and layout run side by side, each
+# with its own build folder, and their logs are printed whole once all have
+# ended. ECO 1's layout and the derivative share ECO 1's synthesis, which
+# the first of them to come builds under a lock.
 # The build folder's free space, ahead of everything else: CI's builds take
 # about 20 GB, and a stage that finds the disk full stops only minutes in.
 CHECK_DISK_GB ?= 30
@@ -400,57 +340,70 @@ check: check-disk check-model check-pin-table
 	$(MAKE) REVISION=base check-revision > $(CI_LOGS)/base.log 2>&1 & base=$$!; \
 	$(MAKE) REVISION=rolloff check-revision > $(CI_LOGS)/rolloff.log 2>&1 & rolloff=$$!; \
 	$(MAKE) REVISION=rolloff_eco1 check-eco-function > $(CI_LOGS)/rolloff_eco1.log 2>&1 & eco=$$!; \
-	$(MAKE) REVISION=rolloff_compact check-compact > $(CI_LOGS)/rolloff_compact.log 2>&1 & compact=$$!; \
-	{ $(MAKE) REVISION=rolloff_175 check-grade && $(MAKE) REVISION=rolloff_175_eco2 check-eco2-layout; } \
-	  > $(CI_LOGS)/rolloff_175.log 2>&1 & grade=$$!; \
+	{ $(ECO_SYNTH_LOCKED) && $(MAKE) REVISION=rolloff_eco1 check-eco-layout; } \
+	  > $(CI_LOGS)/rolloff_eco1_layout.log 2>&1 & eco_layout=$$!; \
+	{ $(ECO_SYNTH_LOCKED) && $(MAKE) REVISION=rolloff_compact check-compact; } \
+	  > $(CI_LOGS)/rolloff_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) REVISION=rolloff_175 check-grade > $(CI_LOGS)/rolloff_175.log 2>&1 & grade=$$!; \
 	$(MAKE) REVISION=rolloff_175_eco2 check-eco2-function > $(CI_LOGS)/rolloff_175_eco2.log 2>&1 & eco2=$$!; \
+	$(MAKE) REVISION=rolloff_175_eco2 check-eco2-layout > $(CI_LOGS)/rolloff_175_eco2_layout.log 2>&1 & eco2_layout=$$!; \
 	status=0; \
 	wait $$base || status=1; \
 	wait $$rolloff || status=$$((status + 2)); \
 	wait $$eco || status=$$((status + 4)); \
-	wait $$compact || status=$$((status + 8)); \
-	wait $$grade || status=$$((status + 16)); \
-	wait $$eco2 || status=$$((status + 32)); \
-	cat $(CI_LOGS)/base.log $(CI_LOGS)/rolloff.log $(CI_LOGS)/rolloff_eco1.log $(CI_LOGS)/rolloff_compact.log \
-	  $(CI_LOGS)/rolloff_175.log $(CI_LOGS)/rolloff_175_eco2.log; \
+	wait $$eco_layout || status=$$((status + 8)); \
+	wait $$compact || status=$$((status + 16)); \
+	wait $$grade || status=$$((status + 32)); \
+	wait $$eco2 || status=$$((status + 64)); \
+	wait $$eco2_layout || status=$$((status + 128)); \
+	cat $(CI_LOGS)/base.log $(CI_LOGS)/rolloff.log $(CI_LOGS)/rolloff_eco1.log $(CI_LOGS)/rolloff_eco1_layout.log \
+	  $(CI_LOGS)/rolloff_compact.log $(CI_LOGS)/rolloff_175.log $(CI_LOGS)/rolloff_175_eco2.log \
+	  $(CI_LOGS)/rolloff_175_eco2_layout.log; \
 	test $$((status & 1)) -eq 0 || echo "check: the base revision failed"; \
 	test $$((status & 2)) -eq 0 || echo "check: the final drop failed"; \
 	test $$((status & 4)) -eq 0 || echo "check: ECO 1's function checks failed"; \
-	test $$((status & 8)) -eq 0 || echo "check: the compact derivative failed"; \
-	test $$((status & 16)) -eq 0 || echo "check: the speed grade or ECO 2's layout checks failed"; \
-	test $$((status & 32)) -eq 0 || echo "check: ECO 2's function checks failed"; \
+	test $$((status & 8)) -eq 0 || echo "check: ECO 1's layout checks failed"; \
+	test $$((status & 16)) -eq 0 || echo "check: the compact derivative failed"; \
+	test $$((status & 32)) -eq 0 || echo "check: the speed grade failed"; \
+	test $$((status & 64)) -eq 0 || echo "check: ECO 2's function checks failed"; \
+	test $$((status & 128)) -eq 0 || echo "check: ECO 2's layout checks failed"; \
 	test $$status -eq 0
 	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
 	python3 scripts/compare_macros.py build/$(DESIGN)_rolloff/6_final.def build/$(DESIGN)_rolloff_175/6_final.def
-	$(MAKE) REVISION=rolloff_eco1 check-eco-layout
 	$(MAKE) check-release-hashes
 
-check-revision: check-function check-gating gds views check-floorplan early check-layout equivalence equivalence-routed
+# ECO 1's synthesis, for the two jobs that lay it out
+ECO_SYNTH_LOCKED = flock build/.eco1_synth.lock $(MAKE) REVISION=rolloff_eco1 synth
+
+check-revision: check-function check-table-commit check-gating gds views check-floorplan early check-layout \
+                check-macro-controls equivalence equivalence-routed
 
 # The compact derivative: its flow to GDS on ECO 1's netlist, the floorplan
 # check, the early sign-off run on its placed layout and its pin order page.
 # Its function checks are ECO 1's.
 .PHONY: check-compact check-compact-pins
-check-compact: gds check-floorplan early check-compact-pins
+check-compact: gds check-floorplan early check-compact-pins check-macro-controls
 
 # The speed grade: its flow to GDS from its own synthesis, the floorplan
 # check, the early sign-off run on its placed layout, the spare cell page,
 # each of its own modules against ECO 1's with the faults that those benches
-# must catch, and the bench's register run from random power-up states. Its
-# bench runs in the whole sign-off run.
+# must catch, the bench's register run from random power-up states and the
+# table port's test. Its bench runs in the whole sign-off run.
 .PHONY: check-grade
-check-grade: gds check-floorplan early check-spare-table check-grade-units check-grade-units-faults check-grade-power-up
+check-grade: gds check-floorplan early check-spare-table check-macro-controls check-grade-units check-grade-units-faults \
+             check-grade-power-up check-table-commit
 
 # ECO 2: its model, the locked bench with coverage and mutants, its own test
-# on the patched RTL, and that test failing on the grade of release 1.3;
-# then its stage on the grade's layout through the GDS, the floorplan check
-# with its used spares, the chains against the grade's, the layout's
-# sign-off items, the early run on its routed layout and its test on the
-# routed netlist. Its routed equivalence runs in 'make signoff'.
+# on the patched RTL and that test failing on the grade's, and the table
+# port's test; then its flow to GDS in the grade's floorplan, the floorplan
+# check, the layout's sign-off items, the early run on its placed layout and
+# its test on the routed netlist. Its routed equivalence runs in 'make
+# signoff'.
 .PHONY: check-eco2 check-eco2-function check-eco2-layout
 check-eco2: check-eco2-function check-eco2-layout
-check-eco2-function: check-eco2-model check-function check-eco2-test check-eco2-sees-change check-grade-power-up
-check-eco2-layout: gds check-floorplan check-eco-chains check-layout early check-eco2-test-routed
+check-eco2-function: check-eco2-model check-function check-eco2-test check-eco2-sees-change check-grade-power-up \
+                     check-table-commit
+check-eco2-layout: gds check-floorplan check-layout early check-macro-controls check-eco2-test-routed
 
 # The released layouts rebuilt byte for byte: their DEF and GDS against the
 # hashes of release 1.1 (base, final drop, ECO 1), release 1.3 (compact
@@ -460,12 +413,13 @@ RELEASE_HASHES := runs/release_hashes.sha256
 check-release-hashes:
 	sha256sum --strict -c $(RELEASE_HASHES)
 
-# ECO 1: the patched model and bench and the run that tells it from release
-# 1.0, then the ECO stage on the final drop's layout through the GDS
+# ECO 1: the patched model and bench, the run that tells it from the final
+# drop and the table port's test, then its flow to GDS in the final drop's
+# floorplan
 .PHONY: check-eco check-eco-function check-eco-layout
 check-eco: check-eco-function check-eco-layout
-check-eco-function: check-eco-model check-function check-eco-sees-change check-survivor-109
-check-eco-layout: gds check-floorplan check-eco-chains check-layout equivalence-routed
+check-eco-function: check-eco-model check-function check-eco-sees-change check-survivor-109 check-table-commit
+check-eco-layout: gds check-floorplan early check-layout check-macro-controls equivalence-routed
 
 # Pin order page of the integration notes, from the committed pin order on
 # the die fixed at RTL freeze
@@ -537,7 +491,7 @@ signoff:
 SIGNOFF_FLAGS ?=
 signoff-revision: gds picture views check-floorplan $(NETLIST)
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) xcheck scan-routed check-gating flat-timing check-clocks $(if $(ECO)$(ECO2),check-eco-chains) \
+	$(MAKE) xcheck scan-routed check-gating flat-timing check-clocks check-macro-controls check-macro-controls-routed \
 	  $(if $(ECO2),check-eco2-test check-eco2-test-routed check-grade-power-up) $(if $(ECO_SRC),equivalence-routed)
 # Flat timing of the routed netlist against sign-off's figures
 # Needs a whole sign-off run of the same layout first (its report.json and
@@ -571,6 +525,22 @@ check-clocks-%: $(LAYOUT)/6_final.def scripts/check_clocks.tcl
 	mkdir -p $(CLOCKS_DIR)
 	CLOCKS_CORNER=$* CLOCKS_THREADS=$(TIMER_THREADS) $(OPENROAD) -threads $(TIMER_THREADS) scripts/check_clocks.tcl 2>&1 | tee $(CLOCKS_DIR)/$*.log
 
+# The table memories' enables, write enables and addresses driven only by
+# flops without an asynchronous clear or preset, in the synthesized and the
+# routed netlist
+MACRO_CONTROLS_DIR := $(BUILD)/macro_controls
+MACRO_CONTROLS = python3 scripts/check_macro_controls.py $(1) --liberty $(word 1,$(SLOW_LIBS)) \
+	--report $(MACRO_CONTROLS_DIR)/$(2).txt 2>&1 | tee $(MACRO_CONTROLS_DIR)/$(2).log
+
+.PHONY: check-macro-controls check-macro-controls-routed
+check-macro-controls: $(NETLIST) scripts/check_macro_controls.py
+	mkdir -p $(MACRO_CONTROLS_DIR)
+	$(call MACRO_CONTROLS,$(NETLIST),synth)
+
+check-macro-controls-routed: $(LAYOUT)/6_final.def scripts/check_macro_controls.py
+	mkdir -p $(MACRO_CONTROLS_DIR)
+	$(call MACRO_CONTROLS,$(LAYOUT)/6_final.v,routed)
+
 # Equivalence of the routed netlist with the RTL
 EQ_ROUTED_DIR := $(BUILD)/equivalence_routed
 
@@ -597,22 +567,3 @@ handoff-revision: views $(LAYOUT)/6_final_pg.v scripts/handoff.py
 
 $(LAYOUT)/6_final_pg.v: flow/handoff.tcl $(CTS_COMMON) $(LAYOUT)/6_final.def
 	$(PNR) -log $(LAYOUT)/logs/6_handoff.log flow/handoff.tcl
-
-# An ECO's scan chains against those of the layout that it starts from
-# (ECO 1: the final drop of release 1.0; ECO 2: the speed grade of release
-# 1.3): the same chains, each with its flops in the same order
-ifneq ($(ECO)$(ECO2),)
-CHAIN_START := $(if $(ECO2),$(ECO2_START),$(ECO_START))
-.PHONY: check-eco-chains
-$(SCAN_DIR)/start_6_final.v: $(CHAIN_START)/6_final.def scripts/write_netlist.tcl
-	mkdir -p $(SCAN_DIR)
-	rm -f $@
-	$(call WRITE_NETLIST,$<,$@) > $(SCAN_DIR)/write_start.log 2>&1 || { cat $(SCAN_DIR)/write_start.log; exit 1; }
-	test -s $@
-
-check-eco-chains: scan-chains-$(ROUTED_STAGE) $(SCAN_DIR)/start_6_final.v
-	python3 scripts/scan_chains.py $(SCAN_DIR)/start_6_final.v --cells $(SCAN_CELLS) \
-	  --report $(SCAN_DIR)/start_chains.txt --order $(SCAN_DIR)/start_order.txt
-	diff -q $(SCAN_DIR)/start_order.txt $(SCAN_DIR)/$(ROUTED_STAGE)_order.txt
-	@echo "check-eco-chains: $$(wc -l < $(SCAN_DIR)/start_order.txt) scan flops in the same chains and order as $(CHAIN_START)"
-endif

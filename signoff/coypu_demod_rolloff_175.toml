@@ -40,7 +40,7 @@ min = 302
 max = 302
 
 # The grade drops into the final drop's place on the chip: its die, ports,
-# pin shapes and pin order are the final drop's of release 1.0
+# pin shapes and pin order are the final drop's as routed
 [frozen]
 start = "build/coypu_demod_rolloff/6_final.def"
 keep = ["outline", "ports", "pins", "pin_order"]

@@ -40,8 +40,8 @@ min = 302
 max = 302
 
 # The derivative takes the final drop's place in a chip with a smaller
-# outline: its ports and their order along each edge are the final drop's of
-# release 1.0, while the outline and the pins' positions are its own
+# outline: its ports and their order along each edge are the final drop's
+# as routed, while the outline and the pins' positions are its own
 [frozen]
 start = "build/coypu_demod_rolloff/6_final.def"
 keep = ["ports", "pin_order"]

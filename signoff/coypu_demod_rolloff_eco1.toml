@@ -8,8 +8,8 @@ include = [
 design = "design_rolloff_eco1.json"
 patience = 3
 
-# The ECO's netlist is the patched RTL's synthesis; its layout is the final
-# drop's routed database of release 1.0 with the changed cones brought in
+# The netlist is the patched RTL's synthesis, laid out in the final drop's
+# floorplan
 [files]
 synth = "build/coypu_demod_rolloff_eco1/synth/coypu_demod.v"
 def = "build/coypu_demod_rolloff_eco1/6_final.def"
@@ -38,51 +38,10 @@ figure = "bench_max_latency_cycles"
 min = 302
 max = 302
 
-# ECO 1 is a change to the final drop's routed layout of release 1.0: the
-# die, ports, pins, every placed cell and the clock tree stay. Only the cells
-# of the old cones that the patch leaves without loads may go.
+# ECO 1 takes the final drop's place on the chip: its die, core, ports, pin
+# shapes and pin order must be the final drop's as routed, which 'make
+# signoff' builds and signs off first
 [frozen]
 start = "build/coypu_demod_rolloff/6_final.def"
-keep = ["outline", "ports", "pins", "pin_order", "placement", "clock_tree"]
-except = [
-  # Inverters ahead of the D pins of 15 changed curve registers, each of
-  # which now holds the complement that the inverter's input already carries
-  "_211035_", "_211072_", "_211112_", "_211148_", "_211189_",
-  "_211226_", "_211262_", "_211298_", "_211333_", "_211357_",
-  "_211393_", "_225422_", "_225446_", "_225466_", "_225519_",
-  # The next-state gates of rolloff_curve[462], whose new cone is copied in
-  "_225504_", "_225505_",
-  # Bit 1 of the register read multiplexer into core_rdata[1], which the new
-  # ID changes and whose new cone is copied in
-  "_139591_", "_157044_", "_157045_", "_157046_", "_157047_", "_157048_",
-  "_179783_", "_179832_", "_179911_", "_180061_", "_180446_", "_180447_",
-  "_180452_", "_198574_", "_198575_", "_215793_", "_215794_", "rebuffer15719",
-]
-reason = "ECO 1 takes the final drop of release 1.0 as routed, and removes only the cells that its patch leaves without loads"
-
-# Bounds of the change. The patch adds an inverter behind each of the 16
-# registers that now hold the complement, and the 25 cells of the two cones
-# that it copies in (rolloff_curve[462] and core_rdata[1]); a few more are
-# left for the timing ECO. It removes the 35 cells listed above.
-[[goal]]
-figure = "cells_added"
-max = 48
-
-[[goal]]
-figure = "cells_removed"
-max = 35
-
-# Every other cell keeps its master and place
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The nets whose pins the patch changes, its new nets, and their neighbours
-# that the router moves to make room
-[[goal]]
-figure = "nets_rerouted"
-max = 220
+keep = ["outline", "ports", "pins", "pin_order"]
+reason = "ECO 1 replaces the final drop on the chip, in its outline and pin order"
