@@ -75,7 +75,7 @@
      end else begin
        error <= error | error_set;
      end
-@@ -460,7 +464,7 @@
+@@ -461,7 +465,7 @@
                    | ({32{select_ctrl}} & {27'd0, rolloff_enable, phase_page, win_page, cal_enable, ctrl_enable})
                    | ({32{select_fold}} & {23'd0, fold_offset})
                    | ({32{select_status}} & {25'd0, rolloff_in_use, phase_page_in_use, win_page_in_use, idle, table_busy})

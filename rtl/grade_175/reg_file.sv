@@ -412,9 +412,10 @@ module reg_file
 
   assign read_window = (buffer_table == TABLE_WINDOW);
 
-  // Mark the memory that a granted read waits on
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Mark the memory that a granted read waits on, on the table port's reset
+  // as the granted read's state is
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
       wait_window <= 1'b0;
       wait_phase <= 1'b0;
     end else if (read_finish) begin

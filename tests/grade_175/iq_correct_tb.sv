@@ -30,6 +30,7 @@ module iq_correct_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic table_rst_n;
   logic scan_en = 1'b0;
   logic [47:0] x_i = '0;
   logic [47:0] x_q = '0;
@@ -60,6 +61,7 @@ module iq_correct_tb;
   iq_correct u_grade (
     .clk         (clk),
     .rst_n       (rst_n),
+    .table_rst_n (table_rst_n),
     .scan_en     (scan_en),
     .x_i         (x_i),
     .x_q         (x_q),
@@ -83,6 +85,7 @@ module iq_correct_tb;
   iq_correct_released u_released (
     .clk         (clk),
     .rst_n       (rst_n),
+    .table_rst_n (table_rst_n),
     .scan_en     (scan_en),
     .x_i         (x_i),
     .x_q         (x_q),
@@ -106,6 +109,11 @@ module iq_correct_tb;
   unit_report report = new("iq_correct");
 
   always #(PERIOD / 2) clk = ~clk;
+
+  // Follow the core reset one edge later on the table port, as the top does
+  always_ff @(posedge clk) begin
+    table_rst_n <= rst_n;
+  end
 
   // Classify a corrected sample before its saturation
   function automatic void count_wide(string part, logic signed [12:0] wide);

@@ -57,6 +57,12 @@ module reg_port_tb;
   logic reg_clk = 1'b0;
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
+  logic table_rst_n;
+
+  // Follow the core reset one edge later on the table port, as the top does
+  always_ff @(posedge clk) begin
+    table_rst_n <= rst_n;
+  end
 
   // Register port host
   logic        reg_req = 1'b0;
@@ -135,6 +141,7 @@ module reg_port_tb;
   reg_file u_grade_file (
     .clk               (clk),
     .rst_n             (rst_n),
+    .table_rst_n       (table_rst_n),
     .acc_valid         (grade.acc_valid),
     .acc_write         (grade.acc_write),
     .acc_addr          (grade.acc_addr),
@@ -197,6 +204,7 @@ module reg_port_tb;
   reg_file_released u_released_file (
     .clk               (clk),
     .rst_n             (rst_n),
+    .table_rst_n       (table_rst_n),
     .acc_valid         (released.acc_valid),
     .acc_write         (released.acc_write),
     .acc_addr          (released.acc_addr),
