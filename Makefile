@@ -30,6 +30,7 @@ ifeq ($(REVISION),rolloff_eco1)
 # ECO 1's netlist is laid out in the final drop's floorplan
 ECO       := 1
 export FLOW_REVISION := rolloff
+export FLOW_NETLIST := $(CURDIR)/build/$(CONFIG)/synth/$(DESIGN).v
 export FLOW_BUILD_DIR := $(CURDIR)/build/$(CONFIG)
 else ifeq ($(REVISION),rolloff_compact)
 # The derivative runs every layout stage on ECO 1's netlist
@@ -51,6 +52,7 @@ RTL_DIR   := $(ECO2_SRC)/rtl
 RTL_LIST  := $(ECO2_LIST)
 XCHECK_BENCH := $(ECO2_SRC)/tests/xcheck/xcheck_tb.sv
 export FLOW_REVISION := rolloff_175
+export FLOW_NETLIST := $(CURDIR)/build/$(CONFIG)/synth/$(DESIGN).v
 export FLOW_BUILD_DIR := $(CURDIR)/build/$(CONFIG)
 # The proof of ECO 2's synthesis against its RTL gave no answer within an
 # hour twice with 8 threads or fewer, and passed in 8 minutes with 12
