@@ -407,9 +407,9 @@ check-eco2-function: check-eco2-model check-function check-eco2-test check-eco2-
                      check-table-commit
 check-eco2-layout: gds check-floorplan check-layout early check-macro-controls check-eco2-test-routed
 
-# The released layouts rebuilt byte for byte: their DEF and GDS against the
-# hashes of release 1.1 (base, final drop, ECO 1), release 1.3 (compact
-# derivative, speed grade) and release 1.4 (ECO 2)
+# The signed-off layouts rebuilt byte for byte: every configuration's DEF
+# and GDS against the hashes of the layouts that its last whole sign-off
+# run passed
 RELEASE_HASHES := runs/release_hashes.sha256
 .PHONY: check-release-hashes
 check-release-hashes:
