@@ -21,6 +21,21 @@ proc report_eco {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# Lead of the memories' clock pins on the flops' mean late arrival
+proc memory_lead {} {
+  set flops {}
+  set memories {}
+  foreach pin [all_registers -clock_pins -rise_clock $::scan_core_clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst [get_property $pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      lappend memories [get_property $pin arrival_max_rise]
+    } else {
+      lappend flops [get_property $pin arrival_max_rise]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$flops] / double([llength $flops]) - [tcl::mathop::+ {*}$memories] / double([llength $memories])}
+}
+
 # Read sign-off's extraction when its folder is given, else extract here
 set signoff_spefs {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef}
 if {[info exists ::env(ECO_PARASITICS)]} {
@@ -31,13 +46,18 @@ if {[info exists ::env(ECO_PARASITICS)]} {
   extract_here
 }
 report_eco "before"
+set lead [memory_lead]
+set lead_high [expr {$lead > [lindex $sram_lead_window 1]}]
+puts [format "eco: before, memory clock lead %.3f ns, window %.3f to %.3f ns" $lead {*}$sram_lead_window]
 
-# Repair only where a slack is under its margin or a limit is broken
+# Repair only where a slack is under its margin, a limit is broken or the
+# memory lead stands over its window
 set setup_margin 0.02
 set hold_margin 0.05
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
-if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin && $limit_violations == 0} {
+if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin && $limit_violations == 0 \
+    && !$lead_high} {
   puts "eco: nothing to repair"
   file copy -force $input_odb [file join $build_dir 5_4_eco.odb]
   file copy -force [file rootname $input_odb].def [file join $build_dir 5_4_eco.def]
@@ -64,6 +84,28 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set before_nets [$net getName] [net_pins $net]
   }
+}
+
+# Delay the memories' tree by one buffer ahead of its head when the lead
+# stands over its window. The tree stage steps in buffers of about 0.13 ns
+# and stops short of the aim, which left some routed leads just over the top.
+if {$lead_high} {
+  set clock_net [[$block findBTerm $scan_core_clock] getNet]
+  set head {}
+  foreach iterm [$clock_net getITerms] {
+    if {[string match sram_clock_* [[$iterm getInst] getName]]} {
+      set head [$iterm getInst]
+    }
+  }
+  if {$head eq {}} {
+    error "eco: no head of the memories' clock tree on $scan_core_clock"
+  }
+  set late [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::db_to_sta_pin [$head findITerm A]]] \
+    -buffer_name sram_clock_late -net_name sram_clock_late]
+  set late [sta::sta_to_db_inst $late]
+  $late setLocation {*}[$head getLocation]
+  $late setPlacementStatus PLACED
+  puts "eco: memory tree delayed by [$late getName] ahead of [$head getName]"
 }
 
 # Repair limits, setup and hold on the extracted wires
@@ -131,6 +173,7 @@ puts "eco: written [file join $build_dir 5_4_eco.odb] after [expr {[clock second
 # Time the result on a fresh extraction
 extract_here
 report_eco "after"
+puts [format "eco: after, memory clock lead %.3f ns" [memory_lead]]
 if {$violations > 0 || $antennas > 0} {
   error "eco: $violations routing and $antennas antenna violations left"
 }
