@@ -1257,12 +1257,11 @@ the clusters, their ties, their flops on the chains and the reach.
 ECO 2 of the speed grade
 ========================
 
-ECO 2 adds one error bit to the speed grade as a metal-only change, the way
-a change after the base masks is made. It is the configuration
-``coypu_demod_rolloff_175_eco2``, built with ``make REVISION=rolloff_175_eco2``
-from the grade's routed layout of release 1.3. What this section states holds
-for ECO 2 alone. The base, the final drop, ECO 1, the compact derivative and
-the grade keep their RTL, netlists and layouts.
+ECO 2 adds one error bit to the speed grade. It is the configuration
+``coypu_demod_rolloff_175_eco2``, built with ``make REVISION=rolloff_175_eco2``.
+What this section states holds for ECO 2 alone. The base, the final drop, ECO
+1, the compact derivative and the grade keep their own RTL, netlists and
+layouts.
 
 Requirement
 -----------
@@ -1285,119 +1284,18 @@ the other registers, the latency of 302 cycles, the 128 cycles per A-line,
 the clocks, ports and pins do not change. The register map and the
 sample-stream rules are in the *Coypu-DEMOD Interface*.
 
-In the grade's layout the framer's start flop and the register file's error
-flops lie within 170 µm of each other, so the event needs no register of its
-own and the bit sets in the same cycle as in the RTL and the model. The RTL patch is
-``eco/eco2/rtl.patch``, applied with ECO 2's model, bench, case and xcheck
-patches to a copy of the grade's sources.
+Implementation
+--------------
 
-Cells
------
-
-The change uses 13 spare cells of the three clusters nearest its nets:
-cluster 32 beside the framer, cluster 33 beside the register file's access
-registers, and cluster 34 north of it, the nearest to the bridge's read data
-register. It joins them to nets of the routed layout by name
-(``eco/eco2/connections.tcl``). No cell is added, removed, moved or resized,
-fill included.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 18 52
-
-   * - Spare cell
-     - Master
-     - Function
-   * - ``spare_32_nand2_1_0``
-     - ``sg13g2_nand2_1``
-     - Event, low for a start while disabled: ``pin_start`` and the framer's
-       own ``!(in_aline | (in_start & enable))``
-   * - ``spare_33_nand2_1_0``
-     - ``sg13g2_nand2_1``
-     - Clearing strobe, ``!(write_access & select_error)``
-   * - ``spare_33_inv_2_0``
-     - ``sg13g2_inv_2``
-     - ``!access_wdata[4]``, from its copy beside the register file
-   * - ``spare_33_o21ai_1_0``
-     - ``sg13g2_o21ai_1``
-     - Keeps the bit unless the strobe and data bit 4 are both 1
-   * - ``spare_33_nand2_1_1``
-     - ``sg13g2_nand2_1``
-     - Next state, the event ORed in, so a set wins over a clear
-   * - ``spare_33_sdfrbpq_1_0``
-     - ``sg13g2_sdfrbpq_1``
-     - The bit. Its reset is the core-reset buffer of ``ERROR`` bits 0 and 1,
-       in place of the tie cell.
-   * - ``spare_33_nand2_2_0``
-     - ``sg13g2_nand2_2``
-     - ``!(select_error & error[4])``
-   * - ``spare_33_inv_2_1``
-     - ``sg13g2_inv_2``
-     - ``!select_id``
-   * - ``spare_34_nand2_1_0``
-     - ``sg13g2_nand2_1``
-     - ``!(read_enable & !(req_sync & ack))``, the multiplexer's gate and the
-       bridge's load condition of ``core_rdata``
-   * - ``spare_34_o21ai_1_0``, ``spare_34_inv_2_0``
-     - ``sg13g2_o21ai_1``, ``sg13g2_inv_2``
-     - Bit 4 of the read data, ORed into the bridge's next state of
-       ``core_rdata[4]`` ahead of its last inverter
-   * - ``spare_34_o21ai_1_1``, ``spare_34_inv_2_1``
-     - ``sg13g2_o21ai_1``, ``sg13g2_inv_2``
-     - Bit 2 of ``ID``, ORed into the next state of ``core_rdata[2]`` the same
-       way
-
-The synthesized netlist merges the read multiplexer, its ``read_enable`` gate
-and the bridge's hold and clear of ``core_rdata`` into one cone per bit, and
-its read-enable net already carries the bridge's request synchronizer
-(``!(access_write | wait_phase | wait_window | !req_sync)``). The read terms
-take that net and the bridge's own ``!(req_sync & ack)``, so each term is
-``select & read_enable & req_sync & !ack``, exactly what the RTL's term inside
-``read_enable`` becomes at the register's input. A write therefore still
-returns 0, and ``core_rdata`` still holds while ``ack`` is high and clears
-while the request is low. The event takes the framer's own gate rather than
-``ctrl_enable``, whose flop drives 8 loads, the constraints' fanout limit. The
-flop keeps its place, clock, scan input and scan enable, so the chains are
-unchanged. Equivalence pairs it with ``u_regs.error[4]`` of the patched RTL by
-function, since its name is the spare's.
-
-Routing
--------
-
-A metal-only change may redraw only the masks that it is allowed, here Metal1
-to Metal3 with Via1 and Via2. A net whose pins change is normally routed
-again in full, which would take away any of its wires above Metal3. The
-change therefore joins only nets that the grade routes within Metal3, with
-two exceptions that it cannot avoid, ``pin_start`` (the framer's registered
-start, on Metal4) and ``select_id`` (on Metal5). These only gain a pin: they
-keep every wire, and the router draws a branch from their driver to the new
-pin, which is spliced onto the net's wiring. Of the 34 nets of the change,
-12 are new, 20 existing nets are routed again in full within Metal3 (among
-them 9 tie nets that lose loads) and 2 gain a branch.
-
-Every other net is held as special wiring in a scratch session from the
-patched DEF, so the router cannot move it, and the change's routes are then
-spliced into that DEF. The router's layers are Metal2 and Metal3, with
-Metal1 and Via1 for pin access. The splice checks that every held net's
-wiring equals the grade's and that the change's wiring stays within Metal3,
-and the stage stops on any change of a cell. The change has no antenna
-violation on these layers, so it needs neither a spare buffer nor a diode.
-
-Timing
-------
-
-The grade's worst setup path, +0.121 ns in sign-off, is in the transform and
-does not change. The register file's read path had +0.795 ns placed. The
-read terms add an AND-OR-invert and an inverter into the bridge's next-state
-cone, about 0.25 ns at the slow corner, and two wires of about 200 µm between
-the read data register and cluster 34, about 0.3 ns more. Several existing
-nets also grow by 100 µm to 250 µm to reach the spare cells. In the flow's
-extraction of run K3 the read paths of bits 2 and 4 keep +0.43 ns and
-+0.66 ns, the sticky bit's data input +2.32 ns, and the design's worst setup
-and hold stay +0.190 ns and +0.061 ns. The new flop-to-flop paths into the
-bit are at least two gates and 250 µm long and need no delay for hold. The
-clock tree is held, so the memories' clock lead and the skew are those of the
-grade.
+The RTL patch is ``eco/eco2/rtl.patch``, applied with ECO 2's model, bench,
+case and xcheck patches to a copy of the grade's sources. The framer flags
+the event in the cycle of the start, and the register file ORs it into
+``ERROR`` bit 4 as it does bits 0 to 3, so the bit sets in the same cycle as
+in the model. ECO 2's netlist is synthesized with the grade's constraints and
+laid out through every stage with the grade's settings, in the grade's
+outline, pin positions, macro places and power grid, and with the grade's 60
+spare-cell clusters, none of them in use. Sign-off's frozen check compares
+its outline, ports, pins and pin order with the grade's routed layout.
 
 Power grid
 ==========
