@@ -74,6 +74,13 @@ K4   668e1e6  ECO 2, FAIL (no synth netlist)  +0.121  0.00   +0.092  0     0 / 0
 L11  78b5a17  ECO 2, release, PASS            +0.121  0.00   +0.092  0     0 / 0      2.70  169k   release_1_4.rst
 X9   2b7048c  ECO 2, extra rules, stopped     n/a     n/a    n/a     n/a   n/a        n/a   n/a    eco2.rst
 X10  60a8ea5  ECO 2, extra rules, done        n/a     n/a    n/a     n/a   n/a / 0    n/a   n/a    eco2.rst
+S10  c9c8283  whole sign-off, SIGNOFF PASS    +0.536  0.00   +0.068  0     0 / 0      2.38  151k   table_port.rst
+F8   a4f8ae7  final drop, SIGNOFF PASS        +0.352  0.00   +0.093  0     0 / 0      2.56  165k   table_port.rst
+C5   c6de55b  compact, SIGNOFF PASS           +0.370  0.00   +0.091  0     0 / 0      2.57  168k   table_port.rst
+G5   90e0952  grade, SIGNOFF PASS             +0.292  0.00   +0.100  0     0 / 0      2.70  168k   table_port.rst
+E6   90e0952  ECO 1, SIGNOFF PASS             +0.375  0.00   +0.089  0     0 / 0      2.59  169k   table_port.rst
+K5   90e0952  ECO 2, SIGNOFF PASS             +0.225  0.00   +0.090  0     0 / 0      2.70  169k   table_port.rst
+S11  90e0952  whole sign-off, SIGNOFF PASS    +0.400  0.00   +0.093  0     0 / 0      2.39  152k   table_port.rst
 ===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
 
 In the sign-off runs the DRC column gives router markers and then the kit
@@ -118,3 +125,10 @@ which builds it. X9 ran the extra rules on ECO 2's GDS again with
 ``-j 2``, alone, and was stopped after 2 h 4 min; X10 ran them with ``-j 4``
 alone to the end. B4, a repeat of the base's bench checks on the final bench,
 is described in ``final_drop.rst``.
+
+S10 to S11 are the whole runs of the layouts that the table port's mend
+brought, each configuration laid out from its own synthesis, one run at a
+time with ``--record`` (``runs/table_port.rst``). S10 passed on the base's
+first layout, whose memory clock lead then missed its window in ``make
+check-clocks``; S11 is the base's run after the timing ECO's memory-tree
+delay, and F8, C5, G5, E6 and K5 ran on layouts that the same flow builds.
