@@ -164,10 +164,11 @@ module coypu_demod
 
   // Table port reset
   // The flops that drive the table memories' enables, write enables and
-  // addresses are reset through this flop, on clock edges alone, so that a
-  // reset reaching them at different times cannot write a half-cleared word.
-  // It releases on the edge after the core reset, ahead of the first access
-  // and of the first window read.
+  // addresses, and every flop that the posted buffer loads from, are reset
+  // through this flop, on clock edges alone, so that a reset reaching them at
+  // different times cannot write a mixed word. It also gates the register
+  // accesses. It releases on the edge after the core reset, ahead of the
+  // first access and of the first window read.
   always_ff @(posedge clk) begin
     table_rst_n <= core_rst_n;
   end
@@ -399,22 +400,22 @@ module coypu_demod
 
   // Register port
   reg_bridge u_bridge (
-    .reg_clk   (reg_clk),
-    .reg_rst_n (port_rst_n),
-    .reg_req   (reg_req),
-    .reg_write (reg_write),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (reg_ack),
-    .reg_rdata (reg_rdata),
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .acc_valid (acc_valid),
-    .acc_write (acc_write),
-    .acc_addr  (acc_addr),
-    .acc_wdata (acc_wdata),
-    .acc_done  (acc_done),
-    .acc_rdata (acc_rdata)
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (port_rst_n),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .clk         (clk),
+    .table_rst_n (table_rst_n),
+    .acc_valid   (acc_valid),
+    .acc_write   (acc_write),
+    .acc_addr    (acc_addr),
+    .acc_wdata   (acc_wdata),
+    .acc_done    (acc_done),
+    .acc_rdata   (acc_rdata)
   );
 
   reg_file u_regs (

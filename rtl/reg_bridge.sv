@@ -13,7 +13,7 @@ module reg_bridge (
 
   // Core side
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        table_rst_n,
   output logic        acc_valid,
   output logic        acc_write,
   output logic [7:0]  acc_addr,
@@ -34,7 +34,6 @@ module reg_bridge (
   logic        req_sync;
   logic        ack;
   logic [31:0] core_rdata;
-  logic        core_ready;
   logic        busy;
   logic        abandoned;
   logic        answer;
@@ -101,26 +100,20 @@ module reg_bridge (
     .q     (req_sync)
   );
 
-  // Mark the core ready one cycle after its reset ends
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_ready <= 1'b0;
-    end else begin
-      core_ready <= 1'b1;
-    end
-  end
-
-  // Perform the access once per request; the payload is valid in the
-  // cycle of acc_valid, and the register file copies what it keeps
-  assign acc_valid = req_sync && !ack && !busy && core_ready;
+  // Perform the access once per request
+  // The payload is valid in the cycle of acc_valid, and the register file
+  // copies what it keeps. The posted table buffer loads on acc_valid, so it
+  // is gated by the table port's reset, which changes on clock edges alone,
+  // and not by a flop with an asynchronous clear.
+  assign acc_valid = req_sync && !ack && !busy && table_rst_n;
   assign acc_write = hold_write;
   assign acc_addr = hold_addr;
   assign acc_wdata = hold_wdata;
 
   // Mark an access whose request fell before it was answered, so that its
   // late answer cannot acknowledge the next request of the register side.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
       busy <= 1'b0;
       abandoned <= 1'b0;
     end else if (acc_done) begin

@@ -8,7 +8,7 @@
    logic             stray_beat;
  
    logic [IN_W-1:0]  y_i;
-@@ -210,7 +211,8 @@
+@@ -211,7 +212,8 @@
      .accept         (accept),
      .hole           (hole),
      .start_in_aline (start_in_aline),
@@ -18,7 +18,7 @@
    );
  
    // Data path
-@@ -443,6 +445,7 @@
+@@ -444,6 +446,7 @@
      .hole              (hole),
      .start_in_aline    (start_in_aline),
      .stray_beat        (stray_beat),
@@ -75,7 +75,7 @@
      end else begin
        error <= error | error_set;
      end
-@@ -461,7 +465,7 @@
+@@ -471,7 +475,7 @@
                    | ({32{select_ctrl}} & {27'd0, rolloff_enable, phase_page, win_page, cal_enable, ctrl_enable})
                    | ({32{select_fold}} & {23'd0, fold_offset})
                    | ({32{select_status}} & {25'd0, rolloff_in_use, phase_page_in_use, win_page_in_use, idle, table_busy})

@@ -311,14 +311,15 @@ module reg_file
     end
   end
 
-  // Table address, write holding register and read latch
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Table address and write holding register
+  // The posted buffer loads from these flops, so they take the table port's
+  // reset on clock edges as the buffer does. An asynchronous clear reaching
+  // them just before the edge of a post would load a mixed word.
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
       table_word <= '0;
       table_select <= '0;
-      read_busy <= 1'b0;
       data_low <= '0;
-      read_high <= '0;
     end else begin
       if (write_access && select_table_addr) begin
         table_word <= access_wdata[7:0];
@@ -330,6 +331,15 @@ module reg_file
       if (acc_valid && select_data_high) begin
         table_word <= table_word + 8'd1;
       end
+    end
+  end
+
+  // Read latch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_busy <= 1'b0;
+      read_high <= '0;
+    end else begin
       if (table_read && !table_read_allowed) begin
         read_busy <= 1'b1;
       end

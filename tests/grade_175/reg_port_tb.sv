@@ -120,22 +120,22 @@ module reg_port_tb;
   port_t released;
 
   reg_bridge u_grade_bridge (
-    .reg_clk   (reg_clk),
-    .reg_rst_n (reg_rst_n),
-    .reg_req   (reg_req),
-    .reg_write (reg_write),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (grade.reg_ack),
-    .reg_rdata (grade.reg_rdata),
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .acc_valid (grade.acc_valid),
-    .acc_write (grade.acc_write),
-    .acc_addr  (grade.acc_addr),
-    .acc_wdata (grade.acc_wdata),
-    .acc_done  (grade.acc_done),
-    .acc_rdata (grade.acc_rdata)
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (grade.reg_ack),
+    .reg_rdata   (grade.reg_rdata),
+    .clk         (clk),
+    .table_rst_n (table_rst_n),
+    .acc_valid   (grade.acc_valid),
+    .acc_write   (grade.acc_write),
+    .acc_addr    (grade.acc_addr),
+    .acc_wdata   (grade.acc_wdata),
+    .acc_done    (grade.acc_done),
+    .acc_rdata   (grade.acc_rdata)
   );
 
   reg_file u_grade_file (
@@ -183,22 +183,22 @@ module reg_port_tb;
   );
 
   reg_bridge_released u_released_bridge (
-    .reg_clk   (reg_clk),
-    .reg_rst_n (reg_rst_n),
-    .reg_req   (reg_req),
-    .reg_write (reg_write),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (released.reg_ack),
-    .reg_rdata (released.reg_rdata),
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .acc_valid (released.acc_valid),
-    .acc_write (released.acc_write),
-    .acc_addr  (released.acc_addr),
-    .acc_wdata (released.acc_wdata),
-    .acc_done  (released.acc_done),
-    .acc_rdata (released.acc_rdata)
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (released.reg_ack),
+    .reg_rdata   (released.reg_rdata),
+    .clk         (clk),
+    .table_rst_n (table_rst_n),
+    .acc_valid   (released.acc_valid),
+    .acc_write   (released.acc_write),
+    .acc_addr    (released.acc_addr),
+    .acc_wdata   (released.acc_wdata),
+    .acc_done    (released.acc_done),
+    .acc_rdata   (released.acc_rdata)
   );
 
   reg_file_released u_released_file (
