@@ -538,3 +538,29 @@ check-table-commit: $(RTL_LIST) $(RTL_FILES) $(TABLE_COMMIT_TEST)
 	  echo "$@: the test did not pass on the RTL of $(RTL_LIST) (exit $$status), see $$log"; \
 	  exit 1; \
 	fi
+
+# Table port: a core reset around a TABLE_DATA_HI write
+# The test places the core reset, and an earlier clear of the register file
+# alone, around the clock edge that ends the write's core cycle. It passes
+# only with the simulator's exit 0, its own pass line last and no ERROR line,
+# so a build error or a run that stops early fails.
+TABLE_RESET_DIR      ?= $(BUILD)/table_reset
+TABLE_RESET_TEST     := tests/table_reset/table_reset_tb.sv
+TABLE_RESET_SIMULATE  = $(SIMULATE) --build-threads 4 $(1) $(TABLE_RESET_TEST) --top table_reset_tb
+
+.PHONY: check-table-reset
+
+check-table-reset: $(RTL_LIST) $(RTL_FILES) $(TABLE_RESET_TEST)
+	mkdir -p $(TABLE_RESET_DIR)
+	@echo "$@: the test on the RTL of $(RTL_LIST)"
+	@status=0; \
+	log=$(TABLE_RESET_DIR)/rtl.log; \
+	$(call TABLE_RESET_SIMULATE,$(RTL_FILES)) > $$log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] && tail -n 1 $$log | grep -q '^TABLE RESET PASS' && ! grep -q '^ERROR' $$log; then \
+	  tail -n 1 $$log; \
+	else \
+	  grep -E '^ERROR|error' $$log | head -5 || true; \
+	  tail -n 1 $$log; \
+	  echo "$@: the test did not pass on the RTL of $(RTL_LIST) (exit $$status), see $$log"; \
+	  exit 1; \
+	fi
