@@ -377,7 +377,7 @@ check: check-disk check-model check-pin-table
 # ECO 1's synthesis, for the two jobs that lay it out
 ECO_SYNTH_LOCKED = flock build/.eco1_synth.lock $(MAKE) REVISION=rolloff_eco1 synth
 
-check-revision: check-function check-table-commit check-gating gds views check-floorplan early check-layout \
+check-revision: check-function check-table-commit check-table-reset check-gating gds views check-floorplan early check-layout \
                 check-macro-controls equivalence equivalence-routed
 
 # The compact derivative: its flow to GDS on ECO 1's netlist, the floorplan
@@ -393,7 +393,7 @@ check-compact: gds check-floorplan early check-compact-pins check-macro-controls
 # table port's test. Its bench runs in the whole sign-off run.
 .PHONY: check-grade
 check-grade: gds check-floorplan early check-spare-table check-macro-controls check-grade-units check-grade-units-faults \
-             check-grade-power-up check-table-commit
+             check-grade-power-up check-table-commit check-table-reset
 
 # ECO 2: its model, the locked bench with coverage and mutants, its own test
 # on the patched RTL and that test failing on the grade's, and the table
@@ -404,7 +404,7 @@ check-grade: gds check-floorplan early check-spare-table check-macro-controls ch
 .PHONY: check-eco2 check-eco2-function check-eco2-layout
 check-eco2: check-eco2-function check-eco2-layout
 check-eco2-function: check-eco2-model check-function check-eco2-test check-eco2-sees-change check-grade-power-up \
-                     check-table-commit
+                     check-table-commit check-table-reset
 check-eco2-layout: gds check-floorplan check-layout early check-macro-controls check-eco2-test-routed
 
 # The signed-off layouts rebuilt byte for byte: every configuration's DEF
@@ -420,7 +420,8 @@ check-release-hashes:
 # floorplan
 .PHONY: check-eco check-eco-function check-eco-layout
 check-eco: check-eco-function check-eco-layout
-check-eco-function: check-eco-model check-function check-eco-sees-change check-survivor-109 check-table-commit
+check-eco-function: check-eco-model check-function check-eco-sees-change check-survivor-109 check-table-commit \
+                    check-table-reset
 check-eco-layout: gds check-floorplan early check-layout check-macro-controls equivalence-routed
 
 # Pin order page of the integration notes, from the committed pin order on
