@@ -528,9 +528,10 @@ check-clocks-%: $(LAYOUT)/6_final.def scripts/check_clocks.tcl
 	mkdir -p $(CLOCKS_DIR)
 	CLOCKS_CORNER=$* CLOCKS_THREADS=$(TIMER_THREADS) $(OPENROAD) -threads $(TIMER_THREADS) scripts/check_clocks.tcl 2>&1 | tee $(CLOCKS_DIR)/$*.log
 
-# The table memories' enables, write enables and addresses driven only by
-# flops without an asynchronous clear or preset, in the synthesized and the
-# routed netlist
+# The table memories' enables, write enables, addresses and write data
+# driven only by flops without an asynchronous clear or preset, and the
+# posted buffer fed only by such flops, in the synthesized and the routed
+# netlist
 MACRO_CONTROLS_DIR := $(BUILD)/macro_controls
 MACRO_CONTROLS = python3 scripts/check_macro_controls.py $(1) --liberty $(word 1,$(SLOW_LIBS)) \
 	--report $(MACRO_CONTROLS_DIR)/$(2).txt 2>&1 | tee $(MACRO_CONTROLS_DIR)/$(2).log

@@ -14,7 +14,8 @@ MACRO_LIBERTY = os.path.join(KIT, "sg13g2_sram", "lib", "{}_slow_1p08V_125C.lib"
 TABLE_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 MACRO_PREFIX = "RM_IHPSG13_"
 LEFT_OUT_PREFIX = "RM_IHPSG13_2P_"
-CONTROL_PINS = ("A_MEN", "A_WEN", "A_REN", "A_ADDR")
+CONTROL_PINS = ("A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN")
+BUFFER_PREFIX = "u_regs.buffer_"
 TIE_CELLS = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}
 SHOWN = 20
 
@@ -142,6 +143,7 @@ class LibertyCell:
         self.memory = False
         self.flops = []
         self.latches = []
+        self.mission_state = None
 
     @property
     def inputs(self):
@@ -227,7 +229,13 @@ def read_liberty(path, cells):
             elif item.kind == "pg_pin":
                 cell.power_pins.update(item.args)
             elif item.kind == "ff":
-                cell.flops.append((item.attrs.get("clear"), item.attrs.get("preset"), item.attrs.get("clocked_on")))
+                cell.flops.append((item.attrs.get("clear"), item.attrs.get("preset"), item.attrs.get("clocked_on"),
+                                   item.attrs.get("next_state")))
+            elif item.kind == "test_cell":
+                # The test cell's flop gives the next state in mission mode
+                for inner in item.groups:
+                    if inner.kind == "ff" and inner.attrs.get("next_state"):
+                        cell.mission_state = inner.attrs["next_state"]
             elif item.kind == "latch":
                 cell.latches.append((item.attrs.get("clear"), item.attrs.get("preset")))
             elif item.kind == "statetable":
@@ -767,7 +775,7 @@ class Checker:
         cell = self.netlist.masters[index]
         pins = self.netlist.pins[index]
         faults = []
-        for clear, preset, _ in cell.flops:
+        for clear, preset, _, _ in cell.flops:
             for label, text in (("clear", clear), ("preset", preset)):
                 if not text:
                     continue
@@ -789,6 +797,53 @@ class Checker:
                     faults += [(label + " held active", name, pins.get(name)) for name in sorted(levels)]
         self.flop_faults[index] = faults
         return faults
+
+    # Find the nets of a flop's next state in mission mode
+    def data_nets(self, index):
+        cell = self.netlist.masters[index]
+        pins = self.netlist.pins[index]
+        if len(cell.flops) != 1:
+            raise CheckError(f"{cell.name} has {len(cell.flops)} ff groups, this check reads one")
+        text = cell.mission_state or cell.flops[0][3]
+        if not text:
+            raise CheckError(f"{cell.name} has no next_state")
+        nets = []
+        for name in sorted(expression_pins(self.tree(text))):
+            if name not in cell.direction:
+                raise CheckError(f"{cell.name}: next_state {text!r} names {name}, which is not a pin")
+            nets.append(pins.get(name, f"unconnected {name} of {self.netlist.names[index]}"))
+        return nets
+
+    # Walk a flop's clock back through buffers and inverters, and return the
+    # first cell that is neither
+    def clock_source(self, index):
+        cell = self.netlist.masters[index]
+        clocks = [name for name in cell.inputs if name in cell.clock_pins]
+        if len(clocks) != 1:
+            raise CheckError(f"{cell.name} has {len(clocks)} clock pins, this check reads one")
+        net = self.netlist.pins[index].get(clocks[0])
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            drivers = self.drivers(net)
+            if len(drivers) != 1:
+                return f"net {net} with {len(drivers)} drivers"
+            driver = drivers[0]
+            if driver[0] == "port":
+                return None
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            if driver[0] != "cell":
+                return f"constant on net {net}"
+            _, source, _ = driver
+            master = self.netlist.masters[source]
+            inputs = master.inputs
+            if master.kind() == "combinational" and len(inputs) == 1:
+                net = self.netlist.pins[source].get(inputs[0])
+                continue
+            return f"{master.kind()} {self.netlist.names[source]} ({master.name})"
+        return f"clock net {net} is unconnected or loops"
 
     # Walk back from the pins of one group
     def cone(self, nets):
@@ -849,7 +904,7 @@ class Checker:
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Trace the control inputs of the table memories to their flops.")
+    parser = argparse.ArgumentParser(description="Trace the control and data inputs of the table memories, and what the posted buffer loads from, to their flops.")
     parser.add_argument("netlist")
     parser.add_argument("--liberty", action="append", help="Liberty file, repeatable (default: the slow corner)")
     parser.add_argument("--report", help="write every flop of every cone to this file")
@@ -938,6 +993,57 @@ def main():
             if len(problems) > SHOWN:
                 print(f"    and {len(problems) - SHOWN} more faults of {len(problems)}")
 
+    # Trace what the posted buffer loads from
+    # The buffer's flops are found among the cones above by their name. Their
+    # mission-mode next state is traced back to the flops that feed it, which
+    # must change on clock edges alone too. The scan input and enable are left
+    # out, because only shift mode selects them.
+    buffer = sorted((flop for flop in all_flops if netlist.names[flop].startswith(BUFFER_PREFIX)),
+                    key=lambda k: netlist.names[k])
+    say(f"posted buffer: {len(buffer)} flops named {BUFFER_PREFIX}* in the cones above")
+    if not buffer:
+        listing.append(f"{BUFFER_PREFIX}*\tfeed\t-\t-\tFAULT\tno flop of the posted buffer found")
+        print(f"posted buffer: no flop named {BUFFER_PREFIX}* drives a table memory")
+        fault_count += 1
+    feed_flops = set()
+    feed_bad = set()
+    feed_problems = []
+    for flop in buffer:
+        name = netlist.names[flop]
+        flops, memories, constants, found = checker.cone(checker.data_nets(flop))
+        feed_problems += [f"{name}: {problem}" for problem in sorted(set(found))]
+        for item in sorted(memories):
+            feed_problems.append(f"{name}: memory output of {netlist.names[item]}")
+        gate = checker.clock_source(flop)
+        if gate:
+            feed_problems.append(f"{name}: clock comes from {gate}, whose enable is not traced")
+        feed_flops |= flops
+    for flop in sorted(feed_flops, key=lambda k: netlist.names[k]):
+        faults = checker.flop_check(flop)
+        master = netlist.masters[flop].name
+        if faults:
+            feed_bad.add(flop)
+            text = "; ".join(f"{label} pin {pin} on net {net}" for label, pin, net in faults)
+            listing.append(f"{BUFFER_PREFIX}*\tfeed\t{netlist.names[flop]}\t{master}\tASYNC\t{text}")
+        else:
+            listing.append(f"{BUFFER_PREFIX}*\tfeed\t{netlist.names[flop]}\t{master}\tsync")
+    for problem in feed_problems:
+        listing.append(f"{BUFFER_PREFIX}*\tfeed\t-\t-\tFAULT\t{problem}")
+    print(f"posted buffer feed: {len(feed_flops)} flops, {len(feed_bad)} with an asynchronous clear or preset, "
+          f"{len(feed_problems)} other faults", flush=True)
+    shown = sorted(feed_bad, key=lambda k: netlist.names[k])
+    for flop in shown[:SHOWN]:
+        text = "; ".join(f"{label} pin {pin} on net {net}" for label, pin, net in checker.flop_check(flop))
+        print(f"    {netlist.names[flop]} ({netlist.masters[flop].name}): {text}")
+    if len(shown) > SHOWN:
+        print(f"    and {len(shown) - SHOWN} more flops of {len(shown)}")
+    for problem in feed_problems[:SHOWN]:
+        print(f"    {problem}")
+    if len(feed_problems) > SHOWN:
+        print(f"    and {len(feed_problems) - SHOWN} more faults of {len(feed_problems)}")
+    bad_flops |= feed_bad
+    fault_count += len(feed_problems)
+
     # Write the cone listing
     if arguments.report:
         with open(arguments.report, "w") as report:
@@ -948,10 +1054,12 @@ def main():
 
     say(f"{time.time() - started:.1f} s")
     if bad_flops or fault_count:
-        print(f"CHECK-MACRO-CONTROLS FAIL: {len(tables)} table memories, {len(all_flops)} flops in their control cones, "
+        print(f"CHECK-MACRO-CONTROLS FAIL: {len(tables)} table memories, {len(all_flops)} flops in their control "
+              f"and data cones, {len(buffer)} of them the posted buffer's, {len(feed_flops)} flops feeding the buffer, "
               f"{len(bad_flops)} with an asynchronous clear or preset, {fault_count} other faults")
         return 1
-    print(f"CHECK-MACRO-CONTROLS PASS: {len(tables)} table memories, {len(all_flops)} flops in their control cones, "
+    print(f"CHECK-MACRO-CONTROLS PASS: {len(tables)} table memories, {len(all_flops)} flops in their control and data "
+          f"cones, {len(buffer)} of them the posted buffer's, {len(feed_flops)} flops feeding the buffer, "
           "none with an asynchronous clear or preset")
     return 0
 
