@@ -41,6 +41,8 @@ else ifeq ($(REVISION),rolloff_175)
 # laid out in the final drop's floorplan
 RTL_LIST  := rtl/files_rolloff_175.f
 export FLOW_REVISION := rolloff_175
+# Its proof against the RTL gave no answer within an hour with 8 threads
+EQUIVALENCE_THREADS := 12
 else ifeq ($(REVISION),rolloff_175_eco2)
 # ECO 2 patches a copy of the speed grade's sources, and its netlist is laid
 # out in the grade's floorplan
@@ -477,23 +479,58 @@ check-revisions: scripts/compare_macros.py
 
 # Sign-off: every level from a clean checkout to GDS, the command, and the
 # project's own checks of what it does not measure
-.PHONY: signoff signoff-revision
+# The layouts are built side by side first. The whole sign-off runs then go
+# one at a time, and each configuration's own checks run at a lower priority
+# beside the next one, since some of them read the run's reports.
+SIGNOFF_REVISIONS := base rolloff rolloff_175 rolloff_eco1 rolloff_compact rolloff_175_eco2
+SIGNOFF_LOGS := build/signoff_checks
+.PHONY: signoff signoff-revision signoff-inputs signoff-run signoff-checks
 signoff:
-	$(MAKE) REVISION=base signoff-revision
-	$(MAKE) REVISION=rolloff signoff-revision
-	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def
-	$(MAKE) REVISION=rolloff_eco1 signoff-revision
-	$(MAKE) REVISION=rolloff_compact signoff-revision
-	$(MAKE) REVISION=rolloff_175 signoff-revision
-	python3 scripts/compare_macros.py build/$(DESIGN)_rolloff/6_final.def build/$(DESIGN)_rolloff_175/6_final.def
-	$(MAKE) REVISION=rolloff_175_eco2 signoff-revision
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) REVISION=rolloff_eco1 eco-source
+	$(MAKE) REVISION=rolloff_175_eco2 eco2-source
+	@status=0; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  case $$revision in rolloff_eco1|rolloff_compact) lock="$(ECO_SYNTH_LOCKED) &&" ;; *) lock="" ;; esac; \
+	  sh -c "$$lock $(MAKE) REVISION=$$revision signoff-inputs" > $(SIGNOFF_LOGS)/$$revision.inputs.log 2>&1 & \
+	  eval "inputs_$$revision=$$!"; \
+	done; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  if ! eval "wait \$$inputs_$$revision"; then \
+	    echo "signoff: the layout of $$revision did not build, see $(SIGNOFF_LOGS)/$$revision.inputs.log"; \
+	    status=1; continue; \
+	  fi; \
+	  $(MAKE) REVISION=$$revision signoff-run || status=1; \
+	  nice -n 10 $(MAKE) REVISION=$$revision signoff-checks > $(SIGNOFF_LOGS)/$$revision.log 2>&1 & \
+	  eval "checks_$$revision=$$!"; \
+	done; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  eval "job=\$$checks_$$revision"; \
+	  if [ -n "$$job" ] && wait $$job; then \
+	    echo "signoff: the own checks of $$revision passed"; \
+	  else \
+	    echo "signoff: the own checks of $$revision failed or did not run, see $(SIGNOFF_LOGS)/$$revision.log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	python3 scripts/compare_macros.py build/$(DESIGN)/6_final.def build/$(DESIGN)_rolloff/6_final.def || status=1; \
+	python3 scripts/compare_macros.py build/$(DESIGN)_rolloff/6_final.def build/$(DESIGN)_rolloff_175/6_final.def || status=1; \
+	test $$status -eq 0
+
+# One configuration alone
+signoff-revision: signoff-run
+	$(MAKE) signoff-checks
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release applies the
 # release bars. Sign-off reads the synthesized netlist, which ECO 2's
 # metal-only stage does not build on its way to the GDS.
 SIGNOFF_FLAGS ?=
-signoff-revision: gds picture views check-floorplan $(NETLIST)
+signoff-inputs: gds picture views check-floorplan $(NETLIST)
+
+signoff-run: signoff-inputs
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS)
+
+signoff-checks:
 	$(MAKE) xcheck scan-routed check-gating flat-timing check-clocks check-macro-controls check-macro-controls-routed \
 	  $(if $(ECO2),check-eco2-test check-eco2-test-routed check-grade-power-up) $(if $(ECO_SRC),equivalence-routed)
 # Flat timing of the routed netlist against sign-off's figures
