@@ -606,7 +606,11 @@ The window and phase memories are read in every beat of an A-line, so with
 A-lines back to back a posted word waits. You load a page while the stream has
 gaps, or with ``CTRL.ENABLE`` cleared, and you read ``TABLE_BUSY`` as 0 before
 each write to ``TABLE_DATA_HI`` when the stream is running. A register-side
-reset keeps a pending word, and a core reset loses it.
+reset keeps a pending word, and a core reset loses it. A write to
+``TABLE_DATA_HI`` that a core reset holds back is performed after the reset,
+with ``TABLE_ADDR`` and ``TABLE_DATA_LO`` at their reset values, so it writes
+window word 0 with a low half of 0. After a core reset during a table load,
+you load that table again from its start, and window word 0 with it.
 
 Table reads
 -----------

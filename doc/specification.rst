@@ -555,20 +555,25 @@ bypasses both synchronizers.
 
 A core reset returns every control flop of the core to its reset value. It
 clears the registers of the register map, the framer and every frame and start
-flag, so an A-line in flight is lost and ``out_valid`` falls at once. The flops
-that drive the window and phase memories' enables, write enables and addresses
-(the posted buffer, the granted read, the window unit's frame, start, tag and
-beat count and the phase unit's read enable and address) have no asynchronous
-reset. They take the core reset through one flop, ``table_rst_n``, on the first
-clock edge after it is asserted, and are released one edge after the rest of
-the core, before the first access or memory read can reach them. So no macro
-input changes between clock edges, and a reset never writes a table word. The
-table requests drop from that first edge, and the posted buffer is emptied on
-the next, so a pending word is lost. Only a word whose memory write falls in
-the cycle in which the reset is asserted is still written, whole. The stream is ignored
-while the core is in reset, and afterwards until you set ``CTRL.ENABLE`` again.
-The core side of the bridge keeps its request synchronizer, ``ack`` and read
-data, which have no core reset.
+flag, so an A-line in flight is lost and ``out_valid`` falls at once.
+
+Two groups of flops have no asynchronous reset. The first drives the window
+and phase memories' enables, write enables and addresses: the posted buffer,
+the granted read, the window unit's frame, start, tag and beat count and the
+phase unit's read enable and address. The second is what the posted buffer
+loads from: ``TABLE_ADDR``, ``TABLE_DATA_LO`` and the bridge's core-side busy
+flags. Both take the core reset through one flop, ``table_rst_n``, on the
+first clock edge after it is asserted, and are released one edge after the
+rest of the core, before the first access or memory read can reach them.
+``table_rst_n`` also enables the core's register accesses. So every input of
+the buffer and of the macros changes on clock edges alone, and a reset never
+writes a table word or a mixed one. The table requests drop from that first
+edge, and the posted buffer is emptied on the next, so a pending word is lost.
+Only a word whose memory write falls in the cycle in which the reset is
+asserted is still written, whole. The stream is ignored while the core is in
+reset, and afterwards until you set ``CTRL.ENABLE`` again. The core side of
+the bridge keeps its request synchronizer, ``ack`` and read data, which have
+no core reset.
 
 A register-side reset returns that side of the bridge to idle
 (``req_hold`` = 0, ``reg_ack`` = 0) and sets its ``ack`` synchronizer to 1, so
@@ -577,8 +582,8 @@ payload registers have no reset and load only when the side is idle. Nothing
 in the core changes, and a posted table write stays pending.
 
 The minimum lengths follow from the synchronizer depths. The assertion reaches
-every flop of its domain asynchronously, and the constraints hold the reset
-pin's path to one period of its own clock. Two more edges then pass with both
+every other flop of its domain asynchronously, and the constraints hold the
+reset pin's path to one period of its own clock. Two more edges then pass with both
 synchronizer stages held low, so the release is always retimed by both stages.
 At power-up the core side's request synchronizer (two stages) and ``ack`` flop
 (one stage) have no reset and are flushed by clocking the register side's
@@ -602,10 +607,13 @@ Resets during a register transfer
 ---------------------------------
 
 A transfer passes the phases below. The core performs an access in the first
-cycle in which it sees the synchronized request with ``ack`` low and the core
-out of reset for one whole cycle, so with the core running the second and
-third phases together last two to three ``clk`` cycles. The third phase lasts
-longer only while the core is in reset or busy with a granted table read.
+cycle in which it sees the synchronized request with ``ack`` low and
+``table_rst_n`` high, which is one whole cycle after the core leaves reset, so
+with the core running the second and third phases together last two to three
+``clk`` cycles. The third phase lasts longer only while the core is in reset
+or busy with a granted table read. An access in the cycle in which the core
+reset is asserted is still performed, at that cycle's end, and counts in the
+table below as performed before the reset.
 
 .. list-table::
    :header-rows: 1
