@@ -41,8 +41,11 @@ else ifeq ($(REVISION),rolloff_175)
 # laid out in the final drop's floorplan
 RTL_LIST  := rtl/files_rolloff_175.f
 export FLOW_REVISION := rolloff_175
-# Its proof against the RTL gave no answer within an hour with 8 threads
-EQUIVALENCE_THREADS := 12
+# Its proof of the synthesized netlist against the RTL gave no answer within
+# an hour with 8 threads and with 12, and passed in 15 minutes with 6 threads
+# and a budget of two hours, once the search had set its hints aside
+EQUIVALENCE_THREADS := 6
+EQUIVALENCE_BUDGET_S := 7200
 else ifeq ($(REVISION),rolloff_175_eco2)
 # ECO 2 patches a copy of the speed grade's sources, and its netlist is laid
 # out in the grade's floorplan
