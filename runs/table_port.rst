@@ -188,4 +188,5 @@ Not done here
 - The kit's extra DRC rules have not run on these layouts.
 - Nothing measures the window described above, in which a ``TABLE_DATA_HI``
   access in the cycle of the reset's arrival can still write a partly
-  loaded word.
+  loaded word. ``runs/table_reset.rst`` records its mend and the layouts
+  that replace these.
