@@ -582,8 +582,9 @@ payload registers have no reset and load only when the side is idle. Nothing
 in the core changes, and a posted table write stays pending.
 
 The minimum lengths follow from the synchronizer depths. The assertion reaches
-every other flop of its domain asynchronously, and the constraints hold the
-reset pin's path to one period of its own clock. Two more edges then pass with both
+the flops with an asynchronous reset at once and the two groups above on the
+first clock edge, and the constraints hold the reset pin's path to one period
+of its own clock. Two more edges then pass with both
 synchronizer stages held low, so the release is always retimed by both stages.
 At power-up the core side's request synchronizer (two stages) and ``ack`` flop
 (one stage) have no reset and are flushed by clocking the register side's
