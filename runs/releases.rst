@@ -183,20 +183,20 @@ The pictures are kept in ``runs/``, 800 pixels wide with the west edge on the
 left. ``scripts/layout_picture.py`` draws the layouts, and ``make
 congestion`` the congestion pictures of the global routes after the clock
 tree. The README shows the speed grade's layout. The routed pictures are of
-the layouts that the table port's mend brought (``runs/table_port.rst``).
+the layouts of the table port's second mend (``runs/table_reset.rst``).
 
 ===================================================  ============================================
 picture                                              what it shows
 ===================================================  ============================================
-``runs/coypu_demod_routed.png``                      the base revision's layout (run S11)
-``runs/coypu_demod_rolloff_routed.png``              the final drop's layout (run F8)
-``runs/coypu_demod_rolloff_eco1_routed.png``         ECO 1's layout (run E6)
-``runs/coypu_demod_rolloff_compact_routed.png``      the compact derivative's layout (run C5), at
+``runs/coypu_demod_routed.png``                      the base revision's layout (run S12)
+``runs/coypu_demod_rolloff_routed.png``              the final drop's layout (run F9)
+``runs/coypu_demod_rolloff_eco1_routed.png``         ECO 1's layout (run E7)
+``runs/coypu_demod_rolloff_compact_routed.png``      the compact derivative's layout (run C6), at
                                                      the scale of the others
 ``runs/coypu_demod_rolloff_compact_congestion.png``  the derivative's global routes (run C0)
-``runs/coypu_demod_rolloff_175_routed.png``          the speed grade's layout (run G5)
+``runs/coypu_demod_rolloff_175_routed.png``          the speed grade's layout (run G6)
 ``runs/coypu_demod_rolloff_175_congestion.png``      the speed grade's global routes (run G1)
-``runs/coypu_demod_rolloff_175_eco2_routed.png``     ECO 2's layout (run K5)
+``runs/coypu_demod_rolloff_175_eco2_routed.png``     ECO 2's layout (run K6)
 ``runs/coypu_demod_rolloff_175_eco2_change.png``     ECO 2's changed area of release 1.4, 500
                                                      pixels wide, with its new wiring in red (run
                                                      K3)

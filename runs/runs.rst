@@ -81,6 +81,12 @@ G5   90e0952  grade, SIGNOFF PASS             +0.292  0.00   +0.100  0     0 / 0
 E6   90e0952  ECO 1, SIGNOFF PASS             +0.375  0.00   +0.089  0     0 / 0      2.59  169k   table_port.rst
 K5   90e0952  ECO 2, SIGNOFF PASS             +0.225  0.00   +0.090  0     0 / 0      2.70  169k   table_port.rst
 S11  90e0952  whole sign-off, SIGNOFF PASS    +0.400  0.00   +0.093  0     0 / 0      2.39  152k   table_port.rst
+S12  16676c2  whole sign-off, SIGNOFF PASS    +0.382  0.00   +0.098  0     0 / 0      2.37  150k   table_reset.rst
+F9   16676c2  final drop, SIGNOFF PASS        +0.347  0.00   +0.090  0     0 / 0      2.60  170k   table_reset.rst
+G6   16676c2  grade, SIGNOFF PASS             +0.115  0.00   +0.081  0     0 / 0      2.69  169k   table_reset.rst
+E7   16676c2  ECO 1, SIGNOFF PASS             +0.404  0.00   +0.088  0     0 / 0      2.57  167k   table_reset.rst
+C6   16676c2  compact, SIGNOFF PASS           +0.202  0.00   +0.064  0     0 / 0      2.56  166k   table_reset.rst
+K6   16676c2  ECO 2, SIGNOFF PASS             +0.264  0.00   +0.114  0     0 / 0      2.70  170k   table_reset.rst
 ===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
 
 In the sign-off runs the DRC column gives router markers and then the kit
@@ -132,3 +138,9 @@ time with ``--record`` (``runs/table_port.rst``). S10 passed on the base's
 first layout, whose memory clock lead then missed its window in ``make
 check-clocks``; S11 is the base's run after the timing ECO's memory-tree
 delay, and F8, C5, G5, E6 and K5 ran on layouts that the same flow builds.
+
+S12, F9, G6, E7, C6 and K6 are ``make signoff`` in a clean clone of commit 16676c2 (moved to
+40e670d before the final drop's own checks), on the layouts of the table
+port's second mend, one run at a time with ``--record``
+(``runs/table_reset.rst``). Outside the working copy they find no lock, which
+a run of the lock check alone in the working copy passed for all six.

@@ -103,3 +103,81 @@ in the working copy at the same sign-off files, and passed: 3 of 3 items,
 none of the 33 locked files missing or changed. ``--record`` renewed each
 configuration's rows of ``runs/signoff.csv``, so the record check was not
 compared either.
+
+===  ===========  =========  ======  ======  =======================
+run  layout       wall time  setup   hold    verdict
+===  ===========  =========  ======  ======  =======================
+S12  base         40.6 min   +0.382  +0.098  SIGNOFF PASS, 28 passed
+F9   final drop   37.1 min   +0.347  +0.090  SIGNOFF PASS, 29 passed
+G6   speed grade  36.7 min   +0.115  +0.081  SIGNOFF PASS, 29 passed
+E7   ECO 1        42.1 min   +0.404  +0.088  SIGNOFF PASS, 29 passed
+C6   derivative   34.3 min   +0.202  +0.064  SIGNOFF PASS, 29 passed
+K6   ECO 2        40.9 min   +0.264  +0.114  SIGNOFF PASS, 29 passed
+===  ===========  =========  ======  ======  =======================
+
+Slack is in ns, setup at the slow corner and hold at the fast one, from
+sign-off; the lead is ``make check-clocks``'s at the slow corner. Wall time
+runs from the run's first file to its report, with the project's own checks
+of the configuration before beside it. Against the runs of the first mend
+(S11, F8, E6, C5, G5 and K5 in ``runs/table_port.rst``):
+
+===========  =================  ================  ================
+layout       setup, before/now  hold, before/now  lead, before/now
+===========  =================  ================  ================
+base         +0.400 / +0.382    +0.093 / +0.098   0.402 / 0.443
+final drop   +0.352 / +0.347    +0.093 / +0.090   0.409 / 0.386
+ECO 1        +0.375 / +0.404    +0.089 / +0.088   0.405 / 0.414
+derivative   +0.370 / +0.202    +0.091 / +0.064   0.385 / 0.451
+speed grade  +0.292 / +0.115    +0.100 / +0.081   0.819 / 0.726
+ECO 2        +0.225 / +0.264    +0.090 / +0.114   0.781 / 0.760
+===========  =================  ================  ================
+
+Own checks
+----------
+
+After each run, ``make signoff`` ran the configuration's own checks beside
+the next run: the reset X-check on the RTL, the synthesized and the routed
+netlist, the chain trace and shift through all 16 chains, the clock-gating
+check with its three mutants caught, flat timing within 0.020 ns of
+sign-off in all four mode and corner pairs, the clock targets at both
+corners, the table memories' control and data cones and the posted buffer's
+feed in the synthesized and the routed netlist, for ECO 2 its own test on
+its RTL and routed netlist and the register run from random power-up
+states, and for ECO 1, the derivative, the grade and ECO 2 the routed
+netlist's equivalence with the RTL. They passed on the base, the final
+drop, the grade, ECO 1 and the derivative. ECO 2's were still running when
+this record was written; ``build/signoff_checks/rolloff_175_eco2.log`` of
+the clone holds them.
+
+The grade's routed equivalence first ran in the working copy with 12
+threads beside the CI rehearsal and gave no answer within its hour: 1,094
+compare points of the roll-off gain lanes stayed open, and the search never
+left its hints. With 6 threads and a budget of 7,200 s it set the hints
+aside after a few minutes, started again and passed in 868 s, and the routed
+netlist then passed against the synthesized one. Commit 40e670d gives the
+grade that setting, and ``make signoff`` passed it the same way.
+
+Continuous integration
+----------------------
+
+A clean clone of commit 16676c2 with an empty home folder ran ``.ci/run`` in
+33.5 minutes (2,010 s) beside the grade's routed equivalence and the clock
+checks. Every job passed but the grade's: ``doc/spare_cells.rst`` still
+described the grade's earlier placed layout (every cell within 269 µm of a
+cluster, now 246 µm, and a few clusters' tie counts), so
+``check-spare-table`` stopped the grade's job and its later checks did not
+run there. Commit bf221f5 regenerates the page. The grade's checks from the
+spare page on (the page, the netlist check, the unit benches and their
+faults, the random power-up run and the two table port tests) then passed
+in the working copy. No later rehearsal was made.
+
+Not done here
+-------------
+
+- ``make handoff`` and runs with ``--release`` have not been made on these
+  layouts, so they are not a release.
+- The kit's extra DRC rules have not run on these layouts.
+- ``table_rst_n`` is one flop sampling the reset's asynchronous assertion,
+  and its settling time after a reset at a clock edge is not bounded.
+- A ``TABLE_DATA_HI`` write held back by a core reset writes window word 0
+  after the reset, as the interface documents.
