@@ -145,9 +145,9 @@ feed in the synthesized and the routed netlist, for ECO 2 its own test on
 its RTL and routed netlist and the register run from random power-up
 states, and for ECO 1, the derivative, the grade and ECO 2 the routed
 netlist's equivalence with the RTL. They passed on the base, the final
-drop, the grade, ECO 1 and the derivative. ECO 2's were still running when
-this record was written; ``build/signoff_checks/rolloff_175_eco2.log`` of
-the clone holds them.
+drop, the grade, ECO 1 and the derivative. On ECO 2 every one passed but
+its routed equivalence, which was still searching (720 s of its hour) when
+the session's time ran out, so it has no verdict.
 
 The grade's routed equivalence first ran in the working copy with 12
 threads beside the CI rehearsal and gave no answer within its hour: 1,094
