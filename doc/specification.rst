@@ -561,19 +561,21 @@ Two groups of flops have no asynchronous reset. The first drives the window
 and phase memories' enables, write enables and addresses: the posted buffer,
 the granted read, the window unit's frame, start, tag and beat count and the
 phase unit's read enable and address. The second is what the posted buffer
-loads from: ``TABLE_ADDR``, ``TABLE_DATA_LO`` and the bridge's core-side busy
-flags. Both take the core reset through one flop, ``table_rst_n``, on the
-first clock edge after it is asserted, and are released one edge after the
-rest of the core, before the first access or memory read can reach them.
-``table_rst_n`` also enables the core's register accesses. So every input of
-the buffer and of the macros changes on clock edges alone, and a reset never
-writes a table word or a mixed one. The table requests drop from that first
-edge, and the posted buffer is emptied on the next, so a pending word is lost.
-Only a word whose memory write falls in the cycle in which the reset is
-asserted is still written, whole. The stream is ignored while the core is in
-reset, and afterwards until you set ``CTRL.ENABLE`` again. The core side of
-the bridge keeps its request synchronizer, ``ack`` and read data, which have
-no core reset.
+loads from: the ``TABLE`` and ``WORD`` fields of ``TABLE_ADDR``,
+``TABLE_DATA_LO`` and the bridge's core-side busy flags. Both take the core
+reset through one flop, ``table_rst_n``, on the first clock edge after it is
+asserted, and are released one edge after the rest of the core, before the
+first access or memory read can reach them. ``READ_BUSY``, bit 31 of
+``TABLE_ADDR``, keeps its asynchronous reset. ``table_rst_n`` also enables the
+core's register accesses. So every input of the buffer and of the window and
+phase memories changes on clock edges alone, and a reset never writes a table
+word or a mixed one. The table requests drop from that first edge, and the
+posted buffer is emptied on the next, so a pending word is lost. Only a word
+whose memory write falls in the cycle in which the reset is asserted is still
+written, whole. The stream is ignored while the core is in reset, and
+afterwards until you set ``CTRL.ENABLE`` again. The core side of the bridge
+keeps its request synchronizer, ``ack`` and read data, which have no core
+reset.
 
 A register-side reset returns that side of the bridge to idle
 (``req_hold`` = 0, ``reg_ack`` = 0) and sets its ``ack`` synchronizer to 1, so
@@ -613,8 +615,14 @@ cycle in which it sees the synchronized request with ``ack`` low and
 with the core running the second and third phases together last two to three
 ``clk`` cycles. The third phase lasts longer only while the core is in reset
 or busy with a granted table read. An access in the cycle in which the core
-reset is asserted is still performed, at that cycle's end, and counts in the
-table below as performed before the reset.
+reset is asserted is still performed, at that cycle's end. A write in it
+counts in the table below as performed before the reset. A read in it returns
+its register's reset value, except the ``TABLE`` and ``WORD`` fields of
+``TABLE_ADDR``, ``STATUS.TABLE_BUSY`` and, in the speed grade, ``CAL_G`` and
+``CAL_P``, which read as before the reset. A ``TABLE_DATA_LO`` read with
+``TABLE`` 0 to 2 is cut by the reset before it is answered and is performed
+after the reset, with ``TABLE_ADDR`` at its reset value; with ``TABLE`` = 3 it
+is refused with 0xBAD0_BAD0, as at any other time.
 
 .. list-table::
    :header-rows: 1
