@@ -59,9 +59,11 @@ XCHECK_BENCH := $(ECO2_SRC)/tests/xcheck/xcheck_tb.sv
 export FLOW_REVISION := rolloff_175
 export FLOW_NETLIST := $(CURDIR)/build/$(CONFIG)/synth/$(DESIGN).v
 export FLOW_BUILD_DIR := $(CURDIR)/build/$(CONFIG)
-# The proof of ECO 2's synthesis against its RTL gave no answer within an
-# hour twice with 8 threads or fewer, and passed in 8 minutes with 12
-EQUIVALENCE_THREADS := 12
+# ECO 2's proofs take the grade's setting: with 12 threads and an hour the
+# proof of its synthesis against the RTL never set its hints aside and gave
+# no answer (runs/table_reset.rst)
+EQUIVALENCE_THREADS := 6
+EQUIVALENCE_BUDGET_S := 7200
 else
 RTL_DIR   := rtl
 RTL_LIST  := rtl/files_$(REVISION).f
