@@ -87,6 +87,7 @@ G6   16676c2  grade, SIGNOFF PASS             +0.115  0.00   +0.081  0     0 / 0
 E7   16676c2  ECO 1, SIGNOFF PASS             +0.404  0.00   +0.088  0     0 / 0      2.57  167k   table_reset.rst
 C6   16676c2  compact, SIGNOFF PASS           +0.202  0.00   +0.064  0     0 / 0      2.56  166k   table_reset.rst
 K6   16676c2  ECO 2, SIGNOFF PASS             +0.264  0.00   +0.114  0     0 / 0      2.70  170k   table_reset.rst
+K7   c10380f  ECO 2 alone, SIGNOFF PASS       +0.264  0.00   +0.114  0     0 / 0      2.70  170k   table_reset.rst
 ===  =======  ==============================  ======  =====  ======  ====  =========  ====  =====  ===================
 
 In the sign-off runs the DRC column gives router markers and then the kit
@@ -144,3 +145,7 @@ S12, F9, G6, E7, C6 and K6 are ``make signoff`` in a clean clone of commit 16676
 port's second mend, one run at a time with ``--record``
 (``runs/table_reset.rst``). Outside the working copy they find no lock, which
 a run of the lock check alone in the working copy passed for all six.
+K7 is ``make REVISION=rolloff_175_eco2 signoff-revision`` in a clean clone
+of commit c10380f, with the lock found, on the same ECO 2 layout, rebuilt
+byte for byte, and with ECO 2's own checks passing, its routed equivalence
+among them.

@@ -146,8 +146,9 @@ its RTL and routed netlist and the register run from random power-up
 states, and for ECO 1, the derivative, the grade and ECO 2 the routed
 netlist's equivalence with the RTL. They passed on the base, the final
 drop, the grade, ECO 1 and the derivative. On ECO 2 every one passed but
-its routed equivalence, which was still searching (720 s of its hour) when
-the session's time ran out, so it has no verdict.
+its routed equivalence, which ran with 12 threads and an hour and was still
+searching, at 1,260 s, when the session's time ran out, so it gave no
+verdict there.
 
 The grade's routed equivalence first ran in the working copy with 12
 threads beside the CI rehearsal and gave no answer within its hour: 1,094
@@ -156,6 +157,55 @@ left its hints. With 6 threads and a budget of 7,200 s it set the hints
 aside after a few minutes, started again and passed in 868 s, and the routed
 netlist then passed against the synthesized one. Commit 40e670d gives the
 grade that setting, and ``make signoff`` passed it the same way.
+
+ECO 2's routed equivalence and run K7
+-------------------------------------
+
+ECO 2's routed equivalence then ran alone in the clone, on the signed-off
+layout (DEF and GDS as hashed), with the Makefile's setting of 12 threads and
+3,600 s. It ended with no answer after 3,587 s: the proof of the
+synthesized netlist against the RTL never set its hints aside, and 376
+compare points were still undecided when the budget ran out (149 with the
+hints alone). ``tools/README.rst`` ("Equivalence") holds the log's lines.
+
+This is how the grade's proof had failed with 12 threads, so the next run
+took the grade's setting, 6 threads and 7,200 s. The search set its hints
+aside after about 11 minutes, started again, and both proofs passed in 1,347 s, at a
+peak of 4.5 GB. Commit c10380f gives ECO 2 that setting.
+
+``make REVISION=rolloff_175_eco2 signoff-revision`` then ran in a clean
+clone of commit c10380f beside the working copy, with an empty home
+folder, after ``make REVISION=rolloff_175 gds`` had built the grade's
+layout, which ECO 2's frozen check reads, beside ECO 2's own flow. Both
+layouts came out byte for byte as ``runs/release_hashes.sha256`` holds them.
+The clone found the locked limits, so the lock and record checks ran:
+
+===  ======  =========  ======  ======  =======================
+run  layout  wall time  setup   hold    verdict
+===  ======  =========  ======  ======  =======================
+K7   ECO 2   44.5 min   +0.264  +0.114  SIGNOFF PASS, 31 passed
+===  ======  =========  ======  ======  =======================
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 816 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS coypu_demod_rolloff_175_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+ECO 2's own checks followed, alone, in 50 minutes, and every one passed: the
+X-check on the RTL, the synthesized and the routed netlist, both chain
+checks, the clock-gating check with its three mutants caught, flat timing in
+all four pairs, the clock targets at both corners (memory lead 0.760 ns),
+the macro-control check on both netlists (159 flops feeding the buffer, none
+with an asynchronous clear), ECO 2's test on its RTL and routed netlist (306
+checks each), the random power-up run with its mutant caught, and the routed
+equivalence. The search set its hints aside after about 12 minutes, and
+both proofs, the synthesized netlist against the RTL and the routed netlist
+against the synthesized one, passed in 1,291 s.
+
+So ECO 2 passes every check, but in a run of its own and not in the one
+``make signoff`` that signed off the other five configurations.
 
 Continuous integration
 ----------------------
@@ -169,7 +219,8 @@ cluster, now 246 µm, and a few clusters' tie counts), so
 run there. Commit bf221f5 regenerates the page. The grade's checks from the
 spare page on (the page, the netlist check, the unit benches and their
 faults, the random power-up run and the two table port tests) then passed
-in the working copy. No later rehearsal was made.
+in the working copy. No later rehearsal was made; CI itself then passed on
+commit 5d9c4fd in 1,742 s.
 
 Not done here
 -------------
