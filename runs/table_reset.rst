@@ -220,7 +220,10 @@ run there. Commit bf221f5 regenerates the page. The grade's checks from the
 spare page on (the page, the netlist check, the unit benches and their
 faults, the random power-up run and the two table port tests) then passed
 in the working copy. No later rehearsal was made; CI itself then passed on
-commit 5d9c4fd in 1,742 s.
+commit 5d9c4fd in 1,742 s, and a clean clone of commit e3a6dee, which holds
+the documents' changes and ECO 2's equivalence setting, passed ``.ci/run``
+alone with an empty home folder in 1,621 s, every layout byte for byte as
+hashed.
 
 Not done here
 -------------
